@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD := THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
 
 # Synthesis cells barred from mapping
@@ -66,20 +66,22 @@ TILE_KIT := $(FLOW_HOME)/platforms/asap7
 TILE_STAGE := SDC=constraints/dvs_tile.func.sdc SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) CLOCK_LAYERS=M4-M6 \
   CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8
 TILE_BACK_SCRIPTS := $(TILE_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_tile.func.sdc
-TILE_VIEWS := $(TILE)/final/views
 
 tile-cts: $(TILE)/cts/dvs_tile.odb
 tile-route: $(TILE)/route/dvs_tile.odb
 tile-final: $(TILE)/final/dvs_tile.gds
-tile-views: $(TILE_VIEWS)/dvs_tile.lef $(foreach corner,slow fast typical,$(TILE_VIEWS)/dvs_tile_$(corner).lib)
+tile-views: top-views
 
 $(TILE)/cts/dvs_tile.odb: $(TILE)/place/dvs_tile.odb flow/scripts/cts.tcl $(TILE_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-$(TILE)/route/dvs_tile.odb: $(TILE)/cts/dvs_tile.odb flow/scripts/route.tcl $(TILE_BACK_SCRIPTS)
+$(TILE)/route/global.odb: $(TILE)/cts/dvs_tile.odb flow/scripts/route_global.tcl $(TILE_BACK_SCRIPTS)
 	mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(@D)/route.log
+	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/route_global.tcl 2>&1 | tee $(@D)/global.log
+
+$(TILE)/route/dvs_tile.odb: $(TILE)/route/global.odb flow/scripts/route_detail.tcl $(TILE_BACK_SCRIPTS)
+	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
 
 $(TILE)/final/dvs_tile.odb: $(TILE)/route/dvs_tile.odb flow/scripts/final.tcl $(TILE_BACK_SCRIPTS)
 	mkdir -p $(@D)
@@ -96,13 +98,6 @@ $(TILE)/final/dvs_tile.gds: $(TILE)/final/dvs_tile.odb
 	  -rd in_files="$(foreach vt,L R SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
-
-# Write the abstract and one timing view a session from the routed tile
-$(TILE_VIEWS)/%: $(TILE)/final/dvs_tile.odb flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
-	mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc \
-	  CORNERS=$(if $(filter %.lib,$*),$(lastword $(subst _, ,$(basename $*))),slow) \
-	  $(OPENROAD) flow/dvs_top/tile_views.tcl 2>&1 | tee $@.log
 
 tile-early: $(TILE)/place/dvs_tile.odb
 	signoff run signoff/dvs_tile.toml --early $<
@@ -136,8 +131,10 @@ check-shares: $(TILE)/place/dvs_tile.odb $(TOP)/place/dvs_top.odb
 # Continuous integration: function at both levels, the tile through placement,
 # the top's synthesis, early sign-off of both levels and the floorplan check.
 # The three parts run side by side under make -j3.
+# The top's synthesis there reads tile views written from the placed tile.
 .PHONY: ci-function-top ci-function-tile ci-flow
-test: ci-function-top ci-function-tile ci-flow
+test:
+	$(MAKE) TILE_VIEW_SOURCE=$(TILE)/place/dvs_tile.odb ci-function-top ci-function-tile ci-flow
 
 ci-function-top:
 	signoff run signoff/dvs_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top

@@ -15,6 +15,13 @@ sdc = ["constraints/dvs_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dvs_tile.shift.sdc"]
 
+# Scan flops are swapped in and their chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the back end swaps every flop for its scan twin and stitches the chains by placement"
+
 # SRAMs of the top, which the testbench simulates around the tile
 [[macro]]
 name = "fakeram7_256x32"

@@ -15,6 +15,13 @@ sdc = ["constraints/dvs_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dvs_top.shift.sdc"]
 
+# Scan flops are swapped in and the top's own chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the back end swaps every flop of the top for its scan twin and stitches chains 0 to 3 by placement"
+
 [[macro]]
 name = "fakeram7_256x32"
 

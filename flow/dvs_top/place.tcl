@@ -2,6 +2,7 @@
 
 read_db $::env(INPUT)
 source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -113,12 +114,48 @@ foreach inst $tiles {
   }
   lappend held {*}[place_array [dict get $captures $tile] $x $first_row $step 11]
 }
+
+# Place the status flag registers beside their pins
+# A flag leaves its register for the pin on the east head, and from the
+# spine's centre that wire alone missed the output budget.
+set flag_registers {}
+set pin_x 0
+foreach port [get_ports sts_flags*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set register ""
+  for {set step 0} {$step < 4 && $register eq ""} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      set register $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$register eq ""} {
+    error "place: no register found behind [get_full_name $port]"
+  }
+  lappend flag_registers $register
+  set pin_x [expr {max($pin_x, [[$bterm getBBox] xMin])}]
+}
+lappend held {*}[place_array $flag_registers $pin_x [$core yMin] 1 4]
 puts "place: [llength $held] spine and capture registers placed by hand"
 
 # Place globally, timing driven
 # The core is mostly tiles and free channels, so a fixed density keeps the
 # logic packed along the spine instead of spread to fill the heads.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Stitch the top's own scan chains by location
+scan_stitch_east 4 $reports/scan_chains.txt
 
 # Free the hand-placed registers for repair and legalization
 foreach inst $held {

@@ -23,9 +23,23 @@ foreach line [split $constraints \n] {
   }
 }
 close $file
-set ::clock_tree_built 0
-read_sdc $copy
 
-# Write one corner's timing model, with placement parasitics
-estimate_parasitics -placement
+# Time the built tree on the extracted wires, or the placed tile on estimates
+# The routed tile's SPEF lies beside its database. The placed tile has no
+# tree, and its views serve only the top's early runs.
+set spef [file rootname $::env(INPUT)].spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $copy
+  read_spef $spef
+  puts "views: built tree with extracted parasitics from $spef"
+} else {
+  set ::clock_tree_built 0
+  read_sdc $copy
+  estimate_parasitics -placement
+  puts "views: ideal clock with placement estimates"
+}
+
+# Write this corner's timing model
+report_clock_latency -digits 1
 write_timing_model -library_name [file rootname [file tail $::env(OUTPUT)]] -cell_name dvs_tile $::env(OUTPUT)

@@ -7,7 +7,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json")
 TOP_ORFS := $(TOP)/orfs/results/asap7/dvs_top/base
 TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
 
-# Tile views, written from the tile's placed database
+# Tile views
 TOP_TILE_VIEWS ?= build/dvs_tile/views
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/dvs_tile.lef
 TOP_TILE_LIBS := $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib
@@ -26,8 +26,11 @@ top-pdn: $(TOP)/pdn/dvs_top.odb
 top-place: $(TOP)/place/dvs_top.odb
 
 # Write the tile's abstract and one timing view a session
-# The typical view is for sign-off's power and drop analysis.
-build/dvs_tile/views/%: build/dvs_tile/place/dvs_tile.odb flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
+# The views come from the routed tile. Continuous integration, which stops the
+# tile at placement, writes them from the placed tile instead. The typical
+# view is for sign-off's power and drop analysis.
+TILE_VIEW_SOURCE ?= build/dvs_tile/final/dvs_tile.odb
+build/dvs_tile/views/%: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc \
 	  CORNERS=$(if $(filter %.lib,$*),$(lastword $(subst _, ,$(basename $*))),slow) \
@@ -64,3 +67,40 @@ top-sources: $(TOP)/pdn/dvs_top.odb flow/dvs_top/power_sources.tcl
 
 top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 	signoff run signoff/dvs_top.toml --early $<
+
+# Top back end
+.PHONY: top-cts top-route top-final
+TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+  CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8 $(TOP_MACROS)
+TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
+
+top-cts: $(TOP)/cts/dvs_top.odb
+top-route: $(TOP)/route/dvs_top.odb
+top-final: $(TOP)/final/dvs_top.gds
+
+$(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/dvs_top/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(TOP)/route/global.odb: $(TOP)/cts/dvs_top.odb flow/scripts/route_global.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/route_global.tcl 2>&1 | tee $(@D)/global.log
+
+$(TOP)/route/dvs_top.odb: $(TOP)/route/global.odb flow/scripts/route_detail.tcl $(TOP_BACK_SCRIPTS)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
+
+$(TOP)/final/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log
+
+# Stream the top with the tiles' layouts
+# The fakeram SRAMs are abstracts with no layout, so their cells stay empty.
+$(TOP)/final/dvs_top.gds: $(TOP)/final/dvs_top.odb $(TILE)/final/dvs_tile.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
+	  --lef-files $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TOP_KIT)/lef/fakeram7_256x32.lef $(TOP_KIT)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=dvs_top -rd in_def=$(@D)/dvs_top.def \
+	  -rd in_files="$(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/final/dvs_tile.gds" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log

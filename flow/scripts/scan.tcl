@@ -164,3 +164,60 @@ proc scan_stitch {count report} {
   }
   close $file
 }
+
+# Stitch the scan flops into chains that start and end at the east edge
+# At the top the chain pins sit on the east head, and the flops lie along the
+# spine. Flops are ranked by x from the east, and chain c takes every rank
+# whose remainder is c. It runs west through the even ones of its share and
+# back east through the odd ones, so both its ends are near the pins and no
+# link is long.
+proc scan_stitch_east {count report} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -decreasing -index 1 $flops]
+  set file [open $report w]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set share {}
+    for {set rank $chain} {$rank < [llength $flops]} {incr rank $count} {
+      lappend share [lindex $flops $rank 0]
+    }
+    set outward {}
+    set back {}
+    for {set index 0} {$index < [llength $share]} {incr index} {
+      if {$index % 2 == 0} {
+        lappend outward [lindex $share $index]
+      } else {
+        set back [linsert $back 0 [lindex $share $index]]
+      }
+    }
+    set order [concat $outward $back]
+
+    # Connect scan_in, each flop's SI to the QN before it, and scan_out
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst QN]
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+      $port disconnect
+      remove_dangling $old
+    }
+    $port connect $previous
+
+    puts $file "chain $chain flops [llength $order]"
+    foreach inst $order {
+      puts $file "  [$inst getName]"
+    }
+    puts "scan: chain $chain has [llength $order] flops"
+  }
+  close $file
+}

@@ -1,4 +1,4 @@
-# Global and detailed routing
+# Global routing and repair on its estimates
 
 read_db $::env(INPUT)
 source flow/scripts/load.tcl
@@ -41,18 +41,6 @@ estimate_parasitics -global_routing
 report_cell_mix global
 report_corners repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_guides $reports/route.guide
-write_db $reports/global.odb
-
-# Route in detail
-# ASAP7 has no antenna rules, so no antenna repair follows.
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/antennas.rpt
-
-# Report
-report_wire_length -net * -global_route -detailed_route -summary
-estimate_parasitics -global_routing
-report_corners routed
-
+write_guides [file rootname $::env(OUTPUT)].guide
 write_db $::env(OUTPUT)
+

@@ -1,0 +1,161 @@
+# Top clock tree and timing repair
+
+read_db $::env(INPUT)
+source flow/scripts/load.tcl
+source flow/scripts/report_corners.tcl
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set reports [file dirname $::env(OUTPUT)]
+set block [ord::get_db_block]
+
+# Estimate clock wires as M5
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_cell_mix placed
+
+# Take the SRAM clock gates off the clock net
+# Each SRAM is clocked by a clock gate of its own. Left on the net, the gate
+# and its SRAM would go on the macro tree with the tiles and be clocked ahead
+# of the registers that drive the SRAM's inputs. The gates join the register
+# tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked by a clock gate"
+  }
+  if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+    error "cts: [$gate getName] is not on the clock net"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates $gate
+}
+puts "cts: [llength $sram_gates] SRAM clock gates held off the tree"
+
+# Build the tree
+# The tiles' clock pins carry their insertion delay in the views
+# (min_clock_tree_path and max_clock_tree_path), which the builder allows for,
+# so the tiles' registers are balanced with the top's.
+repair_clock_inverters
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Find the leaf buffers of the ungated register tree
+# A leaf drives flip-flop clock pins and reaches the clock port through
+# buffers alone.
+proc ungated {net port_net} {
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match {*DFF*} [[[$iterm getInst] getMaster] getName]] ||
+        [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_flops 1
+      break
+    }
+  }
+  if {$drives_flops && [ungated $net $clock_net]} {
+    lappend leaves [list $inst $net]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "cts: no leaf buffer of the register tree found"
+}
+puts "cts: [llength $leaves] leaf buffers on the ungated tree"
+
+# Hang each SRAM clock gate on the nearest leaf
+foreach gate $sram_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] ok x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best buffer net
+  [$gate findITerm CLK] connect $net
+  puts [format "cts: %s on %s, %.1f um away" [$gate getName] [$buffer getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_cell_mix tree
+report_corners tree
+report_clock_latency -digits 1 > $reports/tree_latency.txt
+
+# Repair setup
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+report_cell_mix setup
+
+# Repair hold with the margin that flat timing needs
+# SLVT is barred here, because hold buffers gain nothing from speed.
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+report_cell_mix hold
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_cell_mix cts
+report_design_area
+report_corners cts
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay min -group_path_count 10 -format summary
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUTPUT)
