@@ -43,6 +43,11 @@ set readout_outputs [get_ports {ro_valid ro_data*}]
 set_output_delay {*}$outside -max 400 $readout_outputs
 set_output_delay {*}$outside -min 0 $readout_outputs
 
+# The readout's crossing number has the specification's 450 ps budget of
+# every other output, not the 400 ps of the readout data.
+set_output_delay {*}$outside -max 450 [get_ports ro_bx*]
+set_output_delay {*}$outside -min 0 [get_ports ro_bx*]
+
 # Pairs to the global trigger and status
 set pair_outputs [get_ports {pair_* sts_flags*}]
 set_output_delay {*}$outside -max 450 $pair_outputs

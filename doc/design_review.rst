@@ -188,6 +188,59 @@ The plan gave the latency as the two ingress cycles plus 48 enabled cycles.
 The specification writes it as ``2 + 41 + QW/2``, which is 49 at ``QW`` 12, the
 width set from the first synthesis count, and follows a change of ``QW``.
 
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements again and reported four
+cases, none of them from a run. Each was worked through the specification as
+it then stood and given a directed check in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - The last drain window never drains. With the plan's drain, an enabled
+       empty window after a held one became a crossing of its own, whose zero
+       result waited for the next enabled window, possibly the next orbit. Its
+       ring entry stayed stale, an accept for it read old pairs or blocked the
+       queue, and "drained", which opens the configuration period, had no
+       bound.
+     - serious
+     - Already handled. A DRAIN window starts no crossing and writes its own
+       zeros in its phase 4, and a gap window is a configuration window only
+       when no crossing is owed (*Windows in a processing orbit*, *Ring buffer
+       and readout*).
+     - ``gap`` run, last drain window
+   * - One dropped accept shifts every later readout to the wrong event,
+       because ``ro_data`` carries no crossing number and an empty result is
+       all zeros.
+     - serious
+     - Fixed. The new output ``ro_bx`` carries the accepted ``l1a_bx`` with
+       each readout, under the same handshake as ``ro_data`` (*Ring buffer and
+       readout*).
+     - ``directed`` run, dropped accept
+   * - After a reset in mid-traffic, the configuration orbit took every valid
+       word as configuration, so a candidate pair that looked like a header
+       could write a feeder table or a cut register with no flag.
+     - serious
+     - Fixed. In the configuration orbit only the gap (``bx >= gap_start``,
+       3444 after reset) holds configuration windows. Other valid words are
+       dropped and set ``CAND``, and a marker is accepted there only as in a
+       processing orbit (*States*, *Gap and configuration windows*).
+     - ``reset`` run, reset in mid-traffic with look-alike headers
+   * - Ring entries come back after 236 crossings at the orbit boundary, not
+       256, so an accept that waits long can read the next orbit's pairs.
+     - serious
+     - Already handled. An accept is dropped at an age of 100 window starts,
+       counted by a counter that does not restart with the orbit, and 128 +
+       100 stays below 236 (*Ring buffer and readout*).
+     - ``l1a`` run, orbit of 492 crossings, and a readout check in
+       every run
+
 Checked and found sound
 -----------------------
 

@@ -27,6 +27,7 @@ Port            Width  Direction  Edge   Clock  Budget       Meaning
 ``l1a_bx``      8      in         south  clk    420 ps in    bits 7:0 of the accepted crossing's ``bx``
 ``ro_valid``    1      out        south  clk    400 ps out   ``ro_data`` holds a ring entry
 ``ro_data``     128    out        south  clk    400 ps out   ring entry, laid out as ``pair_data``
+``ro_bx``       8      out        south  clk    450 ps out   the ``l1a_bx`` of the accept that ``ro_data`` answers
 ``ro_ready``    1      in         south  clk    420 ps in    the receiver takes ``ro_data``
 ``sts_flags``   4      out        south  clk    450 ps out   sticky flags ``CAND``, ``CFG``, ``ORBIT``, ``L1A``
                                                              (bits 0 to 3)
@@ -56,7 +57,7 @@ Valid word                                                 Outcome
 =========================================================  ==========================================
 before cycle R+258 after a reset                           ignored, no flag
 in ``WAIT`` from cycle R+258                               dropped, sets ``CAND``
-in the configuration orbit or in a configuration window    configuration word
+in a configuration window                                  configuration word
 in phase k of an ACTIVE window, k from 0 to 7              candidate word k (candidates 2k and 2k+1)
 in phases 8 to 27 of an ACTIVE window                      dropped, sets ``CAND``
 in any other HELD or DRAIN window                          dropped, sets ``CAND``
@@ -71,8 +72,8 @@ processing orbit*.
 
 ``cand_orbit`` marks the first cycle of crossing 0 of an orbit. Like
 ``cand_valid``, it is ignored without a flag before cycle R+258. From then on
-it is accepted in ``WAIT``, in the configuration orbit, in any cycle of a
-configuration window and in the first cycle after one. An accepted marker
+it is accepted in ``WAIT``, in any cycle of a configuration window and in the
+first cycle after one. An accepted marker
 makes its own cycle phase 0 of the window with ``bx`` 0. Elsewhere the marker
 is ignored and sets ``ORBIT``.
 
@@ -81,8 +82,7 @@ of its orbit, so a write that lowers ``orbit_length`` to ``bx+1`` or less ends
 the orbit after the current window. The cycle after the last window is
 phase 0 of window 0 of the next orbit whether or not ``cand_orbit`` is high in
 it. In normal operation the marker comes in that cycle and is on time. It is
-accepted and sets no flag when the last window was a configuration window or
-belonged to the configuration orbit. If that cycle has no accepted marker, the
+accepted and sets no flag when the last window was a configuration window. If that cycle has no accepted marker, the
 sequencer starts the next orbit itself, moves from ``CONFIG`` to ``RUN`` if
 it was in the configuration orbit, and sets ``ORBIT``.
 
@@ -146,7 +146,10 @@ Readout
 The readout port is a valid/ready handshake. An entry is transferred in the
 cycle in which ``ro_valid`` and ``ro_ready`` are both high. ``ro_data`` changes
 only when a new entry is presented, and it holds that entry after the
-transfer. It is zero after reset. ``ro_ready`` may be high in any cycle and has
+transfer. ``ro_bx`` gives the ``l1a_bx`` of the accept that the entry
+answers and changes with ``ro_data``, so you can match each readout to its
+accept even after an accept has been dropped. Both are zero after reset.
+``ro_ready`` may be high in any cycle and has
 no effect while ``ro_valid`` is low.
 
 ==========  ================================================================
@@ -154,7 +157,7 @@ Cycle       Event
 ==========  ================================================================
 x           the head accept leaves the queue and reads its ring entry
 x+1         the entry is registered
-x+2         ``ro_valid`` goes high with the entry on ``ro_data``
+x+2         ``ro_valid`` goes high with the entry on ``ro_data`` and its ``l1a_bx`` on ``ro_bx``
 T           ``ro_valid`` and ``ro_ready`` are high, the entry is transferred
 T+1         ``ro_valid`` is low, and the next accept can leave the queue
 T+3         earliest next ``ro_valid``
@@ -166,10 +169,6 @@ they keep working through held windows and the orbit gap.
 
 Known weaknesses
 ^^^^^^^^^^^^^^^^
-
-``ro_data`` carries no crossing number. After an accept has been dropped you
-can no longer tell which readout belongs to which accept, because ``L1A`` says
-only that a drop happened.
 
 With ``scan_en`` high every clock runs, also those of the SRAMs, so the feeder
 tables and the ring are written with shifting data during scan shift. After a
@@ -191,8 +190,8 @@ Configuration
 Packets
 ^^^^^^^
 
-Configuration words are the valid words of the configuration orbit and of
-configuration windows (*Gap and configuration windows* in the specification).
+Configuration words are the valid words of configuration windows (*Gap and
+configuration windows* in the specification).
 They form packets, each a header followed by ``count + 1`` data words. Cycles
 with ``cand_valid`` low may fall anywhere in a packet, and a packet may span
 several windows of one configuration period.
@@ -355,9 +354,8 @@ accept read       cycle x of the accept (*Level-1 accept*)
 The writes never meet. The sequencer stays in ``WAIT`` and the accept port is
 closed until the clear has ended, so nothing else falls in the clear. Result
 writes fall in phase 21. A zero write falls in phase 4 of its own window, or
-in phase 0 or 1 of the window that a marker starts. Only a window of the
-configuration orbit or a configuration window can be cut short, and such a
-window has no crossing owed. An accept read waits for a cycle with no write.
+in phase 0 or 1 of the window that a marker starts. Only a configuration
+window can be cut short, and such a window has no crossing owed. An accept read waits for a cycle with no write.
 
 A window that a marker ends before its phase 3 gets its zeros one cycle after
 the marker, because the write is registered to keep ``cand_orbit`` off the
@@ -406,8 +404,9 @@ Other cases
    * - ``cand_orbit`` and a valid word in the same cycle
      - The marker is taken first, and the word belongs to phase 0 of the new
        orbit's window 0. When the marker starts the configuration orbit, the
-       word is a configuration word. When it starts a processing orbit, the
-       word is word 0 of crossing 0 and the window is ACTIVE. The configuration
+       word is dropped and sets ``CAND``, unless ``gap_start`` is 0 and the
+       window is a configuration window. When it starts a processing orbit,
+       the word is word 0 of crossing 0 and the window is ACTIVE. The configuration
        period ends before the marker's cycle, so a packet still open is
        abandoned and sets ``CFG``.
    * - Two packets back to back
@@ -426,19 +425,19 @@ high. Let F be the first cycle in which ``rst_n`` is low. The block is in reset
 from cycle F+2 to cycle R+1, and a register shows its reset value from the
 cycle after it was first reset.
 
-==============================  ========================================================================
-Port                            During and after reset
-==============================  ========================================================================
-``pair_valid``, ``pair_data``   a result due before cycle F+3 still comes out, and crossings still in the
-                                pipeline are lost. From cycle F+3 ``pair_valid`` is low and ``pair_data``
-                                is zero.
-``ro_valid``, ``ro_data``       low and zero from cycle F+3, and a transfer in cycles F to F+2 is complete
-``sts_flags``                   0 from cycle F+3
-``l1a_valid``                   an accept offered from cycle F to R+257 is lost, and no flag stays set
-``cand_valid``, ``cand_orbit``  ignored from cycle F+2 to R+257. A word or marker in cycle F or F+1 is
-                                still taken, but what it starts is lost, and no flag stays set.
-tile ``rst_n``                  low from cycle F+1 to cycle R
-==============================  ========================================================================
+======================================  ========================================================================
+Port                                    During and after reset
+======================================  ========================================================================
+``pair_valid``, ``pair_data``           a result due before cycle F+3 still comes out, and crossings still in the
+                                        pipeline are lost. From cycle F+3 ``pair_valid`` is low and ``pair_data``
+                                        is zero.
+``ro_valid``, ``ro_data``, ``ro_bx``    low and zero from cycle F+3, and a transfer in cycles F to F+2 is complete
+``sts_flags``                           0 from cycle F+3
+``l1a_valid``                           an accept offered from cycle F to R+257 is lost, and no flag stays set
+``cand_valid``, ``cand_orbit``          ignored from cycle F+2 to R+257. A word or marker in cycle F or F+1 is
+                                        still taken, but what it starts is lost, and no flag stays set.
+tile ``rst_n``                          low from cycle F+1 to cycle R
+======================================  ========================================================================
 
 A reset empties the accept queue and drops a pending readout without setting
 ``L1A``, and the dropped entries are not offered again. The ring is cleared in

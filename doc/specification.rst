@@ -196,9 +196,10 @@ State         Behaviour
               port is ignored. After it, valid words are dropped and set
               ``CAND``, and the first ``cand_orbit`` starts the
               configuration orbit. No ring entry is written but the clear.
-``CONFIG``    The configuration orbit. Every window is a configuration window
-              and every valid word is a configuration word. A ``cand_orbit``
-              in any cycle starts the first processing orbit.
+``CONFIG``    The configuration orbit. No crossing is processed. Its windows
+              with ``bx >= gap_start`` are configuration windows, and the
+              others are HELD. The next accepted ``cand_orbit`` starts the
+              first processing orbit.
 ``RUN``       Processing orbits.
 ============  =================================================================
 
@@ -225,7 +226,8 @@ HELD        otherwise
 
 A crossing is owed from its ACTIVE window until its result leaves the sorter.
 The pipeline enable is high for ACTIVE and DRAIN windows and low for HELD
-ones. Windows of the configuration orbit are HELD. So the pipeline is held
+ones. Windows of the configuration orbit are HELD unless they are
+configuration windows. So the pipeline is held
 through at most one window, and the following DRAIN window pushes the owed
 crossing out. A DRAIN window carries no crossing of its own.
 
@@ -237,13 +239,21 @@ a configuration window, is dropped and sets ``CAND``.
 Gap and configuration windows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Windows with ``bx >= gap_start`` form the orbit gap. A window of the gap whose
-start finds no crossing owed is a configuration window. Consecutive
+Windows with ``bx >= gap_start`` form the orbit gap, in the configuration orbit
+as in a processing orbit. A window of the gap whose start finds no crossing
+owed is a configuration window, and no other window is one. Consecutive
 configuration windows form one configuration period. A ``cand_orbit`` is
-accepted in ``WAIT``, in ``CONFIG``, in any cycle of a configuration window and
-in the first cycle after one. It is ignored elsewhere, where it sets
+accepted in ``WAIT``, in any cycle of a configuration window and in the first
+cycle after one. It is ignored elsewhere, where it sets
 ``ORBIT``. With ``gap_start >= orbit_length`` an orbit has no gap and every
 orbit ends by count.
+
+The configuration orbit uses ``gap_start`` as its reset leaves it (3444), so
+after a reset in mid-traffic the candidates that the muon sorter keeps sending
+in crossings 0 to 3443 are dropped and set ``CAND``. No candidate word is read
+as a configuration header, and the tables are written only in the gap that
+follows. A start-up sequence must therefore wait for ``bx = gap_start`` of the
+configuration orbit before it sends the first packet.
 
 Pipeline enable and reset distribution
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -324,7 +334,7 @@ exactly once:
   is high;
 - zeros, in the cycle after phase 3 of each HELD or DRAIN window (its phase
   4), at that window's address. A window that an accepted ``cand_orbit`` ends
-  before its phase 3, in the configuration orbit or a processing orbit, is
+  before its phase 3 (only a configuration window can be) is
   written with zeros in the cycle after the marker
   instead, so the marker's port path stays short. No other write falls in
   that cycle.
@@ -362,9 +372,12 @@ every ``cand_orbit`` on time. Other values, and a marker accepted early,
 shorten the time that an entry survives, and the bound is not adjusted.
 
 The entry read in cycle x is registered in cycle x+1, and ``ro_valid`` goes
-high in cycle x+2 with the entry on ``ro_data``. It stays high until
-the cycle in which ``ro_ready`` is high. ``ro_data`` changes only when a new
-entry is presented and holds it after the transfer; it is zero after reset. Accepts, readout and the status flags
+high in cycle x+2 with the entry on ``ro_data`` and the accept's ``l1a_bx`` on
+``ro_bx``. It stays high until the cycle in which ``ro_ready`` is high.
+``ro_data`` and ``ro_bx`` change only when a new entry is presented and hold it
+after the transfer. Both are zero after reset. Because every readout carries
+its crossing number, a receiver can match readouts to accepts after one has
+been dropped. Accepts, readout and the status flags
 do not use the pipeline enable, so they work through held windows and the
 orbit gap.
 

@@ -21,6 +21,8 @@ module dvs_ingress
   output logic        cfg_flag
 );
 
+  logic cfg_fault;
+
   logic [95:0] first_data;
   logic        first_line;
   logic [2:0]  first_number;
@@ -91,18 +93,31 @@ module dvs_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       packet_open <= 1'b0;
-      cfg_flag <= 1'b0;
     end else if (abandon) begin
       packet_open <= 1'b0;
-      cfg_flag <= 1'b1;
     end else if (header_word) begin
-      if (header_good) begin
-        packet_open <= 1'b1;
-      end else begin
-        cfg_flag <= 1'b1;
-      end
+      packet_open <= header_good;
     end else if (data_word & (packet_remaining == 8'd0)) begin
       packet_open <= 1'b0;
+    end
+  end
+
+  // Raise the sticky flag a cycle after the fault
+  // The flag register sits beside its pin on the far edge of the die, and
+  // the extra cycle keeps the header check off that wire.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_fault <= 1'b0;
+    end else begin
+      cfg_fault <= abandon | (header_word & ~header_good);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_flag <= 1'b0;
+    end else if (cfg_fault) begin
+      cfg_flag <= 1'b1;
     end
   end
 

@@ -19,6 +19,7 @@ module dvs_ring
   input  logic         ro_ready,
   output logic         ro_valid,
   output logic [127:0] ro_data,
+  output logic [7:0]   ro_bx,
   output logic         l1a_flag
 );
 
@@ -41,6 +42,7 @@ module dvs_ring
 
   logic       read_pending;
   logic       read_clock;
+  logic [2:0] served_slot;
 
   logic         write_now;
   logic         queue_full;
@@ -156,6 +158,19 @@ module dvs_ring
       ro_data <= '0;
     end else begin
       ro_data <= ram_read_data;
+    end
+  end
+
+  // Take the crossing number from the slot that the head has just left. A
+  // full queue takes no push in the cycle the head leaves, so the slot is
+  // not refilled before this load.
+  assign served_slot = head - 3'd1;
+
+  always_ff @(posedge read_clock) begin
+    if (!reset_n) begin
+      ro_bx <= '0;
+    end else begin
+      ro_bx <= queue_address[served_slot];
     end
   end
 

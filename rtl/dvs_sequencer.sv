@@ -64,11 +64,11 @@ module dvs_sequencer
 
   logic count_active;
   logic count_gap;
-  logic count_config_state;
   logic gap_seen;
   logic orbit_active;
   logic orbit_config;
   logic orbit_restart;
+  logic orbit_fault;
   logic word_valid;
 
   logic        last_window;
@@ -130,9 +130,9 @@ module dvs_sequencer
     end
   end
 
-  // Accept a marker in WAIT, CONFIG, a configuration window and the first
-  // cycle after one. In phase 0 window_config still holds the previous window.
-  assign count_config = count_config_state | (count_gap & ~owed);
+  // Accept a marker in WAIT, a configuration window and the first cycle after
+  // one. In phase 0 window_config still holds the previous window.
+  assign count_config = count_gap & ~owed;
   assign orbit_open = state_wait | window_config | (phase_zero & count_config);
   assign orbit_take = marker & orbit_open;
   assign window_begin = phase_zero | orbit_take;
@@ -175,16 +175,16 @@ module dvs_sequencer
   end
 
   // Precompute the conditions read in phase 0, so that cand_valid and
-  // cand_orbit pass through only a few gates to the spine register
+  // cand_orbit pass through only a few gates to the spine register. The
+  // configuration orbit has its gap like a processing orbit but no ACTIVE
+  // window.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_active <= 1'b0;
       count_gap <= 1'b0;
-      count_config_state <= 1'b0;
     end else begin
       count_active <= after_run & after_below_gap;
-      count_gap <= after_run & ~after_below_gap;
-      count_config_state <= state_config & ~last_window;
+      count_gap <= ~state_wait & ~after_below_gap;
     end
   end
 
@@ -192,11 +192,11 @@ module dvs_sequencer
     gap_seen <= gap_zero;
   end
 
-  // Decode the marker's window kind from the state register, so that the
-  // marker itself loads none of these conditions. WAIT masks gap_seen until
-  // it has been loaded after reset.
+  // Decode the marker's window kind from registers, so that the marker
+  // itself loads none of these conditions. A marker in WAIT starts the
+  // configuration orbit, whose window 0 is never ACTIVE.
   assign orbit_active = ~state_wait & ~gap_seen;
-  assign orbit_config = state_wait | gap_seen;
+  assign orbit_config = gap_seen;
 
   // Hold the window decision
   always_ff @(posedge clk) begin
@@ -319,6 +319,17 @@ module dvs_sequencer
     end
   end
 
+  // Note an orbit fault a cycle before the flag
+  // The flag register sits beside its pin on the far edge of the die, and
+  // the extra cycle keeps cand_orbit off that wire.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      orbit_fault <= 1'b0;
+    end else begin
+      orbit_fault <= (marker & ~orbit_open) | (orbit_restart & ~window_start & ~orbit_take);
+    end
+  end
+
   // Raise the sticky flags
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -328,7 +339,7 @@ module dvs_sequencer
       if (misplaced) begin
         cand_flag <= 1'b1;
       end
-      if ((marker & ~orbit_open) | (orbit_restart & ~window_start & ~orbit_take)) begin
+      if (orbit_fault) begin
         orbit_flag <= 1'b1;
       end
     end

@@ -14,6 +14,7 @@ module dvs_top
   input  logic [7:0]   l1a_bx,
   output logic         ro_valid,
   output logic [127:0] ro_data,
+  output logic [7:0]   ro_bx,
   input  logic         ro_ready,
   output logic [3:0]   sts_flags,
   input  logic         scan_en,
@@ -355,6 +356,7 @@ module dvs_top
     .ro_ready(ro_ready),
     .ro_valid(ro_valid),
     .ro_data(ro_data),
+    .ro_bx(ro_bx),
     .l1a_flag(l1a_flag)
   );
 

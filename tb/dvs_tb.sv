@@ -5,11 +5,14 @@
 module dvs_tb;
   import dvs_model_pkg::*;
 
-  localparam int HISTORY = 1 << 16;
+  localparam int HISTORY = 1 << 19;
   localparam int FLAG_DEADLINE = 4;
   localparam int FLAG_CHECK_DELAY = 3;
   localparam int ERRORS_SHOWN = 50;
   localparam int QUEUE_DEPTH = 8;
+  localparam int WINDOW_LOG = 1024;
+  localparam int ACCEPT_REACH = 128;
+  localparam int REUSE_SPACING = 229;
   localparam real PI = 3.14159265358979;
 
   // Result timing
@@ -33,12 +36,22 @@ module dvs_tb;
     logic [127:0]      expected;
     bit                follows_active;
     bit                lost;
+    int                window;
+    int                pair_cycle;
   } crossing_t;
 
   typedef struct {
     int         arrival;
     logic [7:0] address;
+    int         window;
+    int         reach;
   } accept_t;
+
+  typedef struct {
+    int           cycle;
+    logic [7:0]   bx;
+    logic [127:0] data;
+  } readout_t;
 
   typedef struct {
     int           cycle;
@@ -74,6 +87,7 @@ module dvs_tb;
   logic [7:0]   l1a_bx;
   logic         ro_valid;
   logic [127:0] ro_data;
+  logic [7:0]   ro_bx;
   logic         ro_ready;
   logic [3:0]   sts_flags;
   logic         scan_en;
@@ -92,6 +106,7 @@ module dvs_tb;
     .l1a_bx(l1a_bx),
     .ro_valid(ro_valid),
     .ro_data(ro_data),
+    .ro_bx(ro_bx),
     .ro_ready(ro_ready),
     .sts_flags(sts_flags),
     .scan_en(scan_en),
@@ -125,6 +140,7 @@ module dvs_tb;
     int trace_to;
     int seed;
     int max_cycles;
+    int wake_cycle;
     int errors;
     int bench_errors;
 
@@ -213,6 +229,7 @@ module dvs_tb;
     logic [3:0] hist_flags[HISTORY];
     int         hist_epoch[HISTORY];
     logic [127:0] last_ro_data;
+    logic [7:0]   last_ro_bx;
     logic [127:0] last_pair_data;
 
     // Sequencer model
@@ -260,6 +277,23 @@ module dvs_tb;
     ring_write_t  ring_writes[$];
     logic [127:0] ring_model[256];
     accept_t      accept_queue[$];
+
+    // Windows by a count that runs on through markers and resets, for the
+    // readout check that does not use the ring model
+    int           window_count;
+    int           window_bx[WINDOW_LOG];
+    int           window_start_cycle[WINDOW_LOG];
+    int           window_epoch[WINDOW_LOG];
+    bit           window_written[WINDOW_LOG];
+    logic [127:0] window_data[WINDOW_LOG];
+    int           own_checked;
+    int           own_unchecked;
+
+    // Readouts in order, and the state of the directed readout cases
+    readout_t          readout_log[$];
+    int                drain_first_readout;
+    int                drain_expected[$];
+    logic [15:0][47:0] upstream_pool[4];
 
     // Flags
     int flag_earliest[int];
@@ -549,6 +583,8 @@ module dvs_tb;
           return;
         end
         index = results_pending.pop_front();
+        crossings[index].pair_cycle = c;
+        record_window_data(crossings[index].window, pair_data);
         latency = 2 + enabled_through(c) - hist_enabled_count[crossings[index].start_cycle + 2];
         if (latency > latency_max)
           latency_max = latency;
@@ -595,18 +631,22 @@ module dvs_tb;
       previous_valid = hist_ro_valid[c - 1];
       previous_ready = hist_ro_ready[c - 1];
       if (hist_in_reset[c - 1]) begin
-        if (ro_valid || (ro_data !== '0))
-          fail($sformatf("ro_valid %0b, ro_data %h after reset", ro_valid, ro_data));
+        if (ro_valid || (ro_data !== '0) || (ro_bx !== '0))
+          fail($sformatf("ro_valid %0b, ro_data %h, ro_bx %h after reset", ro_valid, ro_data, ro_bx));
         last_ro_data = ro_data;
+        last_ro_bx = ro_bx;
         return;
       end
       if (!(!previous_valid && ro_valid) && (ro_data !== last_ro_data))
         fail($sformatf("ro_data changed without a new entry: %h to %h", last_ro_data, ro_data));
+      if (!(!previous_valid && ro_valid) && (ro_bx !== last_ro_bx))
+        fail($sformatf("ro_bx changed without a new entry: %h to %h", last_ro_bx, ro_bx));
       if (previous_valid && !previous_ready) begin
         if (!ro_valid)
           fail("ro_valid fell without ro_ready");
-        else if (ro_data !== last_ro_data)
-          fail($sformatf("ro_data changed while waiting for ro_ready: %h to %h", last_ro_data, ro_data));
+        else if ((ro_data !== last_ro_data) || (ro_bx !== last_ro_bx))
+          fail($sformatf("ro_data or ro_bx changed while waiting for ro_ready: %h, bx %0d to %h, bx %0d",
+                         last_ro_data, last_ro_bx, ro_data, ro_bx));
       end
       if (previous_valid && previous_ready) begin
         transfers++;
@@ -615,10 +655,81 @@ module dvs_tb;
       end
       if (!previous_valid && ro_valid) begin
         hist_read[c - 2] = 1'b1;
+        readout_log.push_back('{cycle: c, bx: ro_bx, data: ro_data});
         if (previous_ready)
           early_ready_ignored++;
       end
       last_ro_data = ro_data;
+      last_ro_bx = ro_bx;
+    endfunction
+
+    // Note the data that a window leaves in its ring entry
+    function void record_window_data(int window, logic [127:0] data);
+      if ((window <= 0) || (window_count - window >= WINDOW_LOG))
+        return;
+      window_data[window % WINDOW_LOG] = data;
+      window_written[window % WINDOW_LOG] = 1'b1;
+    endfunction
+
+    // Latest window of this reset that started by cycle a at the given address
+    function int named_window(int a, logic [7:0] address);
+      int slot;
+      for (int w = window_count; (w >= 1) && (window_count - w < WINDOW_LOG - 8); w--) begin
+        slot = w % WINDOW_LOG;
+        if (window_epoch[slot] != epoch)
+          return -1;
+        if ((window_start_cycle[slot] <= a) && (8'(window_bx[slot]) == address))
+          return w;
+      end
+      return -1;
+    endfunction
+
+    function int latest_window(int a);
+      for (int w = window_count; (w >= 1) && (window_count - w < WINDOW_LOG - 8); w--)
+        if (window_start_cycle[w % WINDOW_LOG] <= a)
+          return w;
+      return 0;
+    endfunction
+
+    // Compare a readout with what its accept's own window wrote, without the
+    // ring model. A later window at the same address that started before the
+    // read may have replaced the entry. The specification allows that only
+    // when the two windows are fewer than 229 apart or the accept named a
+    // crossing more than 128 windows old, and those readouts are not compared.
+    function void check_own_readout(accept_t head, int d, logic [127:0] data);
+      int reuse;
+      int slot;
+      logic [127:0] expected;
+      reuse = -1;
+      for (int w = window_count; (w > head.window) && (w >= 1) && (window_count - w < WINDOW_LOG - 8); w--) begin
+        slot = w % WINDOW_LOG;
+        if (window_epoch[slot] != epoch)
+          break;
+        if ((window_start_cycle[slot] < d) && (8'(window_bx[slot]) == head.address))
+          reuse = w;
+      end
+      if (reuse >= 0) begin
+        if ((head.window >= 0) && (head.reach <= ACCEPT_REACH) && (reuse - head.window >= REUSE_SPACING))
+          fail($sformatf("readout of bx %0d (window %0d, accept in cycle %0d) read in cycle %0d, after window %0d reused the entry",
+                         head.address, head.window, head.arrival, d, reuse));
+        else
+          own_unchecked++;
+        return;
+      end
+      expected = '0;
+      if (head.window >= 0) begin
+        slot = head.window % WINDOW_LOG;
+        if (!window_written[slot]) begin
+          fail($sformatf("readout of bx %0d (window %0d) read in cycle %0d before its result was written", head.address,
+                         head.window, d));
+          return;
+        end
+        expected = window_data[slot];
+      end
+      if (data !== expected)
+        fail($sformatf("readout of bx %0d (window %0d, accept in cycle %0d): ro_data %h, written %h", head.address,
+                       head.window, head.arrival, data, expected));
+      own_checked++;
     endfunction
 
     function void process_accepts(int d);
@@ -627,6 +738,7 @@ module dvs_tb;
       bit arriving;
       bit eligible;
       int age;
+      int named;
       logic [127:0] expected;
       if ((d < 3) || !hist_checking[d])
         return;
@@ -660,6 +772,10 @@ module dvs_tb;
           if (ro_data !== expected)
             fail($sformatf("readout of bx %0d (accept in cycle %0d, read in cycle %0d): ro_data %h, expected %h",
                            head.address, head.arrival, d, ro_data, expected));
+          if (ro_bx !== head.address)
+            fail($sformatf("readout of bx %0d (accept in cycle %0d, read in cycle %0d): ro_bx %0d", head.address,
+                           head.arrival, d, ro_bx));
+          check_own_readout(head, d, ro_data);
           readouts++;
         end
       end else if (eligible && (age >= 100)) begin
@@ -676,8 +792,11 @@ module dvs_tb;
         if (full) begin
           flag_event(FLAG_L1A, d);
           full_drops++;
-        end else
-          accept_queue.push_back('{arrival: d - 1, address: hist_l1a_bx[d - 1]});
+        end else begin
+          named = named_window(d - 1, hist_l1a_bx[d - 1]);
+          accept_queue.push_back('{arrival: d - 1, address: hist_l1a_bx[d - 1], window: named,
+                                   reach: (named < 0) ? 0 : latest_window(d - 1) - named});
+        end
       end
 
       apply_ring_writes(d);
@@ -890,10 +1009,10 @@ module dvs_tb;
 
       // Orbit marker
       if (marker) begin
-        if ((seq_state == SEQ_WAIT) || (seq_state == SEQ_CONFIG))
+        if (seq_state == SEQ_WAIT)
           take = 1'b1;
         else if (window_start)
-          take = previous_config || (!count_end && (bx >= int'(gap_start)) && !owed_valid);
+          take = previous_config || (((count_end ? 0 : bx) >= int'(gap_start)) && !owed_valid);
         else
           take = config_window;
         if (take) begin
@@ -937,7 +1056,7 @@ module dvs_tb;
           end
           SEQ_CONFIG: begin
             new_kind = WINDOW_HELD;
-            new_config = 1'b1;
+            new_config = (bx >= int'(gap_start));
           end
           default: begin
             new_config = (bx >= int'(gap_start)) && !owed_valid;
@@ -961,8 +1080,18 @@ module dvs_tb;
           scheduled_data[c + RESULT_PHASE] = crossings[owed_index].expected;
           owed_valid = 1'b0;
         end
+        if (seq_state != SEQ_WAIT) begin
+          window_count++;
+          window_bx[window_count % WINDOW_LOG] = bx;
+          window_start_cycle[window_count % WINDOW_LOG] = c;
+          window_epoch[window_count % WINDOW_LOG] = epoch;
+          window_data[window_count % WINDOW_LOG] = '0;
+          window_written[window_count % WINDOW_LOG] = (new_kind != WINDOW_ACTIVE);
+        end
         if (new_kind == WINDOW_ACTIVE) begin
           fresh.bx = bx;
+          fresh.window = window_count;
+          fresh.pair_cycle = -1;
           fresh.start_cycle = c;
           fresh.due = -1;
           fresh.candidates = '0;
@@ -994,10 +1123,6 @@ module dvs_tb;
           SEQ_WAIT: begin
             flag_event(FLAG_CAND, c);
             last_word_role = WORD_DROPPED;
-          end
-          SEQ_CONFIG: begin
-            config_word(c, data);
-            last_word_role = WORD_CONFIG;
           end
           default: begin
             if ((kind == WINDOW_ACTIVE) && (phase < 8))
@@ -1099,9 +1224,9 @@ module dvs_tb;
         return;
       $display("%s%s", $sformatf("TRACE %0d %s bx %0d ph %0d %s cfg %0b | ", cycle, seq_state.name(), bx, phase,
                                  kind.name(), config_window),
-               $sformatf("in v%0b o%0b d %h l1a %0b/%0d rdy %0b rst %0b | out pv %0b ro %0b flags %b", drive_valid,
+               $sformatf("in v%0b o%0b d %h l1a %0b/%0d rdy %0b rst %0b | out pv %0b ro %0b/%0d flags %b", drive_valid,
                          drive_orbit, drive_data, drive_l1a, drive_l1a_bx, drive_ready, drive_rst_n, pair_valid,
-                         ro_valid, sts_flags));
+                         ro_valid, ro_bx, sts_flags));
     endfunction
 
     function void run_cycle();
@@ -1124,8 +1249,13 @@ module dvs_tb;
       next_valid = 1'b0;
       next_orbit = 1'b0;
       next_l1a = 1'b0;
-      next_l1a_bx = 8'(random_range(0, 255));
-      next_data = junk_word();
+      if (cycle + 1 < wake_cycle) begin
+        next_l1a_bx = '0;
+        next_data = '0;
+      end else begin
+        next_l1a_bx = 8'(random_range(0, 255));
+        next_data = junk_word();
+      end
       plan_auto_accept();
     endfunction
 
@@ -1135,6 +1265,17 @@ module dvs_tb;
 
     task idle(int cycles);
       repeat (cycles) step();
+    endtask
+
+    // Sleep until the given cycle. The cycle driver models and checks every
+    // cycle as usual but resumes the test only then, and holds cand_data and
+    // l1a_bx at zero, which makes long idle stretches cheaper.
+    task sleep_until(int target);
+      if (target <= cycle + 1)
+        return;
+      wake_cycle = target;
+      step();
+      wake_cycle = 0;
     endtask
 
     task to_window_start();
@@ -1171,6 +1312,20 @@ module dvs_tb;
       end while (!config_window && (guard < 300));
       if (!config_window)
         bench_error("no configuration window reached");
+    endtask
+
+    // Wait for the first configuration window of the configuration orbit
+    task to_config_gap();
+      int guard;
+      guard = 0;
+      if (seq_state == SEQ_CONFIG)
+        sleep_until(cycle + (int'(gap_start) - bx) * 28 - phase - 2);
+      while (!config_window && (seq_state == SEQ_CONFIG) && (guard < 4096 * 28)) begin
+        step();
+        guard++;
+      end
+      if (!config_window)
+        bench_error("configuration orbit reached no configuration window");
     endtask
 
     task send_word(logic [95:0] word, bit marker = 1'b0);
@@ -1246,6 +1401,7 @@ module dvs_tb;
       step();
     endtask
 
+    // Start the configuration orbit in R+258 and wait for its gap
     task begin_config_orbit();
       while (cycle + 1 < cand_open_from)
         step();
@@ -1253,31 +1409,32 @@ module dvs_tb;
       step();
       if (seq_state != SEQ_CONFIG)
         bench_error("configuration orbit did not start");
+      $display("[%0d] %s: configuration orbit started, waiting for its gap at bx %0d", cycle, test_name, gap_start);
+      to_config_gap();
     endtask
 
-    // Reset, configuration orbit with every table, ready for the first marker
-    task setup(tile_cfg_t cfg, int gap, int length, bit feeder = 1'b1);
+    // Reset, then the cut registers and the feeder tables in the configuration orbit's gap
+    task setup_tables(tile_cfg_t cfg, bit feeder = 1'b1);
       apply_reset(4);
       begin_config_orbit();
       load_tile_cfg(cfg);
       if (feeder)
         load_feeder_tables(5, 1'b1);
-      // Write the short orbit last, so the configuration orbit cannot end by count
-      // first, and leave the marker to the cycle in which the write takes effect
+    endtask
+
+    // Write the short orbit last. From bx 3444 on it ends the configuration orbit
+    // after the current window, so the caller must send the first marker within
+    // that window, four or more cycles after the write.
+    task setup_top(int gap, int length);
       load_top(gap, length);
       idle(3);
       $display("[%0d] %s: configuration orbit loaded (gap_start %0d, orbit_length %0d)", cycle, test_name,
                gap, length);
     endtask
 
-    // Reset and a short configuration orbit; feeder tables are kept
-    task quick_setup(int gap, int length, bit load_cut = 1'b0, tile_cfg_t cfg = TILE_CFG_RESET);
-      apply_reset(3);
-      begin_config_orbit();
-      load_top(gap, length);
-      if (load_cut)
-        load_tile_cfg(cfg);
-      idle(10);
+    task setup(tile_cfg_t cfg, int gap, int length, bit feeder = 1'b1);
+      setup_tables(cfg, feeder);
+      setup_top(gap, length);
     endtask
 
     task send_crossing(logic [15:0][47:0] candidates, logic [7:0] mask = 8'hff, bit marker = 1'b0);
@@ -1346,6 +1503,8 @@ module dvs_tb;
                windows_of_kind[WINDOW_HELD], windows_of_kind[WINDOW_DRAIN]);
       $display("[%0d] %s: flag causes CAND %0d CFG %0d ORBIT %0d L1A %0d, latency max %0d", cycle, test_name,
                flag_events[0], flag_events[1], flag_events[2], flag_events[3], latency_max);
+      $display("[%0d] %s: readouts compared with their own window's data %0d, entry reused before the read %0d",
+               cycle, test_name, own_checked, own_unchecked);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -2259,6 +2418,14 @@ module dvs_tb;
       end
     endtask
 
+    // Idle up to the start of a later window of this orbit, sleeping through
+    // most of the wait
+    task to_window_of(int target_bx);
+      sleep_until(cycle + (target_bx - bx - 1) * 28 + (27 - phase) - 2);
+      while (!((upcoming_phase() == 0) && (upcoming_bx() == target_bx)))
+        step();
+    endtask
+
     // Take the held readout in the cycle before the given phase
     task release_readout_before(int target_phase);
       while (upcoming_phase() != target_phase - 1)
@@ -2472,11 +2639,13 @@ module dvs_tb;
         values.push_back(standard_scale(239 - a));
       send_packet(TABLE_SCALE, 40, values, 10);
       to_orbit_end();
-      $display("[%0d] %s: orbit 1 with the new values", cycle, test_name);
+      $display("[%0d] %s: orbit 1 with the new values, last crossing at bx 34", cycle, test_name);
       full_window(1'b1);
-      fill_to_gap();
-      require(crossings[$].bx == 35, "gap_start 36 in use");
-      to_config_window();
+      for (int w = 1; w < 34; w++)
+        full_window();
+      auto_accept_percent = 0;
+      require((ring_model[35] != '0) && (ring_model[36] != '0), "entries 35 and 36 hold results of orbit 0");
+      last_drain(34, 1'b1);
       $display("[%0d] %s: gap at bx %0d, cuts changed again, trig entries restored", cycle, test_name, bx);
       cfg.charge_rule = 2'b01;
       cfg.det_floor = 24'd20;
@@ -2488,6 +2657,7 @@ module dvs_tb;
       send_packet(TABLE_TRIG, 0, values);
       while (upcoming_bx() < 41)
         step();
+      drain_readouts(34);
       load_top(40, 46);
       // Write trig entry 9 four cycles before candidate 0 reads it
       to_orbit_phase(25);
@@ -2497,12 +2667,103 @@ module dvs_tb;
       to_orbit_end();
       $display("[%0d] %s: orbit 2, candidate 0 reads the entry written two cycles before its word", cycle,
                test_name);
+      auto_accept_percent = 25;
       first = physics_crossing(2);
       plant_vertex(first, 0, 1, 9);
       send_crossing(first, 8'hff, 1'b1);
-      fill_to_gap();
-      require(crossings[$].bx == 39, "gap_start 40 in use again");
+      for (int w = 1; w < 37; w++)
+        full_window();
+      last_drain(37, 1'b0);
+      $display("[%0d] %s: gap at bx %0d, point_limit 700 for orbit 3", cycle, test_name, bx);
+      cfg.point_limit = 12'd700;
+      load_tile_cfg(cfg);
+      to_orbit_end();
+      full_window(1'b1);
+      full_window();
       report_and_finish();
+    endtask
+
+    // Crossing N ACTIVE, N+1 HELD, N+2 a DRAIN window, then nothing. N's result
+    // must leave in phase 21 of N+2, and the configuration period must open in
+    // the first gap window that starts with no crossing owed. With accepts, the
+    // readouts of N, N+1 and N+2 are started here and checked by drain_readouts.
+    task last_drain(int n, bit accepts);
+      int index;
+      int drain_start;
+      int config_bx;
+      $display("[%0d] %s: last drain, crossing %0d ACTIVE, %0d HELD, %0d DRAIN", cycle, test_name, n, n + 1, n + 2);
+      full_window();
+      index = crossings.size() - 1;
+      require(crossings[index].bx == n, "crossing N sent");
+      empty_window();
+      require((bx == n + 1) && (kind == WINDOW_HELD), "window N+1 HELD");
+      to_window_start();
+      step();
+      drain_start = cycle;
+      require((bx == n + 2) && (kind == WINDOW_DRAIN) && !config_window, "window N+2 DRAIN");
+      while (cycle < drain_start + RESULT_PHASE + 2)
+        step();
+      if (crossings[index].pair_cycle != drain_start + RESULT_PHASE)
+        fail($sformatf("last drain: crossing %0d's pair_valid in cycle %0d, expected phase %0d of DRAIN window %0d (cycle %0d)",
+                       n, crossings[index].pair_cycle, RESULT_PHASE, n + 2, drain_start + RESULT_PHASE));
+      else
+        $display("[%0d] %s: last drain, crossing %0d's result in phase %0d of DRAIN window %0d", cycle, test_name, n,
+                 RESULT_PHASE, n + 2);
+      if (accepts) begin
+        drain_first_readout = readout_log.size();
+        drain_expected = '{};
+        accept_burst(1, n);
+        accept_burst(1, n + 1);
+        drain_expected.push_back(n);
+        drain_expected.push_back(n + 1);
+      end
+      config_bx = (n + 3 > int'(gap_start)) ? n + 3 : int'(gap_start);
+      to_config_window();
+      if (bx != config_bx)
+        fail($sformatf("last drain: configuration period opens at bx %0d, expected %0d", bx, config_bx));
+      else
+        $display("[%0d] %s: last drain, configuration period opens at bx %0d with nothing owed", cycle, test_name,
+                 bx);
+    endtask
+
+    // Accept N+2 well after its window, then one more, and check that every
+    // readout names its accept and N+1 and N+2 read zeros
+    task drain_readouts(int n);
+      int guard;
+      int index;
+      logic [127:0] expected;
+      $display("[%0d] %s: last drain, accept for DRAIN window %0d at bx %0d, then one for bx 20", cycle, test_name,
+               n + 2, bx);
+      accept_burst(1, n + 2);
+      accept_burst(1, 20);
+      drain_expected.push_back(n + 2);
+      drain_expected.push_back(20);
+      guard = 0;
+      while (((accept_queue.size() > 0) || hist_ro_valid[cycle] || (readout_log.size() < drain_first_readout + 4)) &&
+             (guard < 200)) begin
+        step();
+        guard++;
+      end
+      if (readout_log.size() != drain_first_readout + 4) begin
+        fail($sformatf("last drain: %0d readouts for 4 accepts", readout_log.size() - drain_first_readout));
+        return;
+      end
+      foreach (drain_expected[k]) begin
+        readout_t r;
+        r = readout_log[drain_first_readout + k];
+        expected = '0;
+        if ((drain_expected[k] == n) || (drain_expected[k] == 20)) begin
+          index = crossings.size() - 1;
+          while ((index > 0) && (crossings[index].bx != drain_expected[k]))
+            index--;
+          expected = crossings[index].expected;
+        end
+        if ((r.bx !== 8'(drain_expected[k])) || (r.data !== expected))
+          fail($sformatf("last drain: readout %0d in cycle %0d has ro_bx %0d and %h, expected bx %0d and %h", k,
+                         r.cycle, r.bx, r.data, drain_expected[k], expected));
+      end
+      $display("[%0d] %s: last drain, readouts of bx %0d, %0d, %0d and 20 in order, %0d and %0d zero", cycle,
+               test_name, n, n + 1, n + 2, n + 1, n + 2);
     endtask
 
     // Crossings whose pairs use trig entries 0 to 23 and 255 and scale entries 10 to 14
@@ -2546,8 +2807,11 @@ module dvs_tb;
       run_check_crossings(6, 1'b1);
       expect_flags(4'b0000, "good packets");
 
+      // The causes below share one reset, so each flag shows only its first cause.
+      // A header that is dropped wrongly, or a word taken wrongly, still shows in
+      // the results of the crossings that follow.
       $display("[%0d] %s: wrong signature, then a good packet", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       header = make_header(TABLE_TILE, 0, 0);
       header[95:80] = 16'hA5C2;
       send_word(header);
@@ -2555,44 +2819,44 @@ module dvs_tb;
       values.delete();
       values.push_back(32'd12000);
       send_packet(TABLE_TILE, 1, values);
-      idle(5);
+      to_orbit_end();
       run_check_crossings(4, 1'b1);
       expect_flags(4'b0010, "wrong signature");
 
       $display("[%0d] %s: reserved bit 0 set", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       header = make_header(TABLE_TILE, 2, 0);
       header[0] = 1'b1;
       send_word(header);
       send_word(data_word(32'd0, 1'b0));
-      idle(5);
+      to_orbit_end();
       run_check_crossings(3, 1'b1);
       expect_flags(4'b0010, "reserved bit 0");
 
       $display("[%0d] %s: reserved bit 59 set", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       header = make_header(TABLE_TILE, 3, 0);
       header[59] = 1'b1;
       send_word(header);
       send_word(data_word(32'd0, 1'b0));
-      idle(5);
+      to_orbit_end();
       run_check_crossings(3, 1'b1);
       expect_flags(4'b0010, "reserved bit 59");
 
       $display("[%0d] %s: tables 4 and 15", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       send_word(make_header(4, 0, 3));
       for (int k = 0; k < 4; k++)
         send_word(data_word(32'h12345678, 1'b0));
       send_word(make_header(15, 10, 1));
       send_word(data_word(32'h00000003, 1'b0));
       send_word(data_word(32'h00000003, 1'b0));
-      idle(5);
+      to_orbit_end();
       run_check_crossings(3, 1'b1);
       expect_flags(4'b0010, "tables 4 and 15");
 
       $display("[%0d] %s: start plus count past the end of tables 2, 3 and 0", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       send_word(make_header(TABLE_TILE, 6, 1));
       send_word(data_word(32'd0, 1'b0));
       send_word(data_word(32'd0, 1'b0));
@@ -2602,12 +2866,12 @@ module dvs_tb;
       send_word(make_header(TABLE_TRIG, 255, 1));
       send_word(data_word(32'h40000000, 1'b0));
       send_word(data_word(32'h40000000, 1'b0));
-      idle(5);
+      to_orbit_end();
       run_check_crossings(6, 1'b1);
       expect_flags(4'b0010, "range");
 
       $display("[%0d] %s: packet abandoned by the marker, earlier words kept", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       send_word(make_header(TABLE_TILE, 0, 6));
       send_word(data_word(32'd300, 1'b0));
       send_word(data_word(32'd30000, 1'b0));
@@ -2618,7 +2882,9 @@ module dvs_tb;
       expect_flags(4'b0010, "abandoned by marker");
 
       $display("[%0d] %s: packet abandoned when the orbit ends by count", cycle, test_name);
-      quick_setup(4, 8);
+      to_config_window();
+      load_top(4, 8);
+      idle(4);
       run_check_crossings(4, 1'b1);
       to_config_window();
       send_word(make_header(TABLE_SCALE, 10, 9));
@@ -2628,24 +2894,19 @@ module dvs_tb;
       run_check_crossings(4, 1'b0);
       expect_flags(4'b0110, "abandoned by count");
 
-      $display("[%0d] %s: valid word in WAIT", cycle, test_name);
-      apply_reset(3);
-      while (cycle + 1 < cand_open_from)
-        step();
-      send_word(make_header(TABLE_TILE, 0, 0));
-      expect_flags(4'b0001, "word in WAIT");
-
       $display("[%0d] %s: packet in phases 8 and 9 of an ACTIVE window", cycle, test_name);
-      quick_setup(3444, 3564);
+      to_config_window();
       run_check_crossings(1, 1'b1);
       send_word(make_header(TABLE_TILE, 2, 0));
       send_word(data_word(32'd0, 1'b0));
       run_check_crossings(3, 1'b0);
-      expect_flags(4'b0001, "word after phase 7");
+      expect_flags(4'b0111, "word after phase 7");
 
       $display("[%0d] %s: packets in a held window before the gap and in the first gap window", cycle,
                test_name);
-      quick_setup(4, 20);
+      to_config_window();
+      load_top(4, 20);
+      idle(4);
       run_check_crossings(2, 1'b1);
       empty_window();
       idle(3);
@@ -2662,7 +2923,7 @@ module dvs_tb;
       to_config_window();
       to_orbit_end();
       run_check_crossings(3, 1'b1);
-      expect_flags(4'b0001, "words in held windows");
+      expect_flags(4'b0111, "words in held windows");
       require(headers_rejected >= 12, "rejected headers");
       require(packets_abandoned == 2, "abandoned packets");
       report_and_finish();
@@ -2688,50 +2949,12 @@ module dvs_tb;
       idle(120);
       expect_flags(4'b0000, "marker in phase 13");
 
-      $display("[%0d] %s: orbit ends by count, the sequencer starts the next one", cycle, test_name);
-      to_orbit_end();
-      full_window();
-      if (bx != 0)
-        bench_error("orbit did not restart by count");
-      for (int w = 1; w < 8; w++)
-        full_window();
-      accept_burst(4, 1);
-      expect_flags(4'b0100, "orbit by count");
-
-      $display("[%0d] %s: early marker in phase 0 of an ACTIVE window", cycle, test_name);
-      quick_setup(12, 30);
-      run_check_crossings(6, 1'b1);
-      to_window_start();
-      send_crossing(physics_crossing(3), 8'hff, 1'b1);
-      if (bx != 6)
-        bench_error("early marker moved bx");
-      run_check_crossings(3, 1'b0);
-      expect_flags(4'b0100, "early marker in ACTIVE");
-
-      $display("[%0d] %s: marker in phase 10 of a held gap window", cycle, test_name);
-      quick_setup(6, 30);
-      run_check_crossings(6, 1'b1);
-      to_window_start();
-      idle(10);
-      next_orbit = 1'b1;
-      step();
-      if ((bx != 6) || (kind != WINDOW_HELD) || config_window)
-        bench_error("marker not in the held gap window");
-      to_config_window();
-      expect_flags(4'b0100, "marker in held window");
-
-      $display("[%0d] %s: marker in phase 16 of an ACTIVE window", cycle, test_name);
-      quick_setup(12, 30);
-      run_check_crossings(3, 1'b1);
-      idle(8);
-      next_orbit = 1'b1;
-      step();
-      run_check_crossings(3, 1'b0);
-      expect_flags(4'b0100, "marker in ACTIVE phase 16");
-
+      // Markers that are taken come first, while ORBIT is still clear
       $display("[%0d] %s: marker in phase 2 of a configuration window that holds an older result", cycle,
                test_name);
-      quick_setup(30, 40);
+      to_config_window();
+      load_top(30, 40);
+      to_orbit_end();
       run_check_crossings(30, 1'b1);
       to_config_window();
       load_top(12, 40);
@@ -2772,27 +2995,154 @@ module dvs_tb;
       run_check_crossings(3, 1'b0);
       expect_flags(4'b0000, "marker in phase 4");
 
-      $display("[%0d] %s: configuration orbit ends by count", cycle, test_name);
-      apply_reset(3);
-      begin_config_orbit();
-      load_top(10, 12);
+      // From here ORBIT stays set, and a marker that is wrongly taken shows in bx
+      // and in the results
+      $display("[%0d] %s: orbit ends by count, the sequencer starts the next one", cycle, test_name);
+      to_config_window();
+      load_top(12, 30);
       to_orbit_end();
       full_window();
-      if (seq_state != SEQ_RUN)
-        bench_error("configuration orbit did not end by count");
-      for (int w = 1; w < 10; w++)
+      if (bx != 0)
+        bench_error("orbit did not restart by count");
+      for (int w = 1; w < 8; w++)
         full_window();
-      expect_flags(4'b0100, "configuration orbit by count");
-      require((orbits_by_count >= 2) && (markers_ignored == 3), "orbit flag causes");
+      accept_burst(4, 1);
+      expect_flags(4'b0100, "orbit by count");
+
+      $display("[%0d] %s: early marker in phase 0 of an ACTIVE window", cycle, test_name);
+      to_config_window();
+      run_check_crossings(6, 1'b1);
+      to_window_start();
+      send_crossing(physics_crossing(3), 8'hff, 1'b1);
+      if (bx != 6)
+        bench_error("early marker moved bx");
+      run_check_crossings(3, 1'b0);
+      expect_flags(4'b0100, "early marker in ACTIVE");
+
+      $display("[%0d] %s: marker in phase 10 of a held gap window", cycle, test_name);
+      to_config_window();
+      load_top(6, 30);
+      idle(4);
+      run_check_crossings(6, 1'b1);
+      to_window_start();
+      idle(10);
+      next_orbit = 1'b1;
+      step();
+      if ((bx != 6) || (kind != WINDOW_HELD) || config_window)
+        bench_error("marker not in the held gap window");
+      to_config_window();
+      expect_flags(4'b0100, "marker in held window");
+
+      $display("[%0d] %s: marker in phase 16 of an ACTIVE window", cycle, test_name);
+      load_top(12, 30);
+      idle(4);
+      run_check_crossings(3, 1'b1);
+      idle(8);
+      next_orbit = 1'b1;
+      step();
+      run_check_crossings(3, 1'b0);
+      expect_flags(4'b0100, "marker in ACTIVE phase 16");
+      require((orbits_by_count >= 1) && (markers_ignored == 3), "orbit flag causes");
       report_and_finish();
     endtask
+
+    // Words of the packet that the muon sorter could send by chance: a header
+    // with the right signature, a legal table and count, then its data words
+    function bit lookalike_word(int packet, int k, output logic [95:0] word);
+      word = '0;
+      case (packet)
+        0: begin
+          // r2_max to 0
+          if (k == 0)
+            word = make_header(TABLE_TILE, 2, 0);
+          return k < 2;
+        end
+        1: begin
+          // gap_start 5 and orbit_length 7
+          if (k == 0)
+            word = make_header(TABLE_TOP, 0, 1);
+          else
+            word[31:0] = (k == 1) ? 32'd5 : 32'd7;
+          return k < 3;
+        end
+        2: begin
+          // trig entries 0 to 5 to zero
+          if (k == 0)
+            word = make_header(TABLE_TRIG, 0, 5);
+          return k < 7;
+        end
+        3: begin
+          // scale entries 60 to 63 to pt 1
+          if (k == 0)
+            word = make_header(TABLE_SCALE, 60, 3);
+          else
+            word[31:0] = 32'd1;
+          return k < 5;
+        end
+        default: begin
+          // charge_rule to 0
+          if (k == 0)
+            word = make_header(TABLE_TILE, 6, 0);
+          return k < 2;
+        end
+      endcase
+    endfunction
+
+    // Drive the next cycle as the muon sorter does, word k of a crossing in
+    // phase k of its own windows, which a reset does not move. Every fourth
+    // window carries a packet that looks like configuration instead. Returns
+    // 1 when the next cycle is phase 0 of a sorter window.
+    function bit upstream_drive(int origin, output bit header);
+      int ahead;
+      int ph;
+      int w;
+      logic [95:0] word;
+      ahead = cycle + 1 - origin;
+      ph = ahead % 28;
+      w = ahead / 28;
+      header = 1'b0;
+      if (ph >= 8)
+        return 1'b0;
+      if (w % 4 == 1) begin
+        next_valid = lookalike_word((w / 4) % 5, ph, word);
+        next_data = word;
+        header = (ph == 0);
+      end else begin
+        next_valid = 1'b1;
+        next_data = {upstream_pool[w % 4][2 * ph + 1], upstream_pool[w % 4][2 * ph]};
+      end
+      return ph == 0;
+    endfunction
+
+    function logic [127:0] result_with_scale(logic [15:0][47:0] candidates, logic [31:0] entries[4]);
+      logic [31:0] saved[4];
+      logic [127:0] result;
+      for (int k = 0; k < 4; k++) begin
+        saved[k] = scale_table[100 + k];
+        scale_table[100 + k] = entries[k];
+      end
+      result = result_of(candidates, 8'hff, tile_cfg);
+      for (int k = 0; k < 4; k++)
+        scale_table[100 + k] = saved[k];
+      return result;
+    endfunction
 
     task test_reset();
       tile_cfg_t cfg;
       logic [15:0][47:0] traffic;
+      logic [15:0][47:0] candidates;
       logic [95:0] bad;
+      logic [95:0] word;
+      logic [31:0] values[$];
+      logic [31:0] old_scale[4];
       int lost_bx;
       int readouts_before;
+      int origin;
+      int lookalikes;
+      int marker_cycle;
+      int visible;
+      bit header;
+      bit sorter_phase0;
       cfg = TILE_CFG_RESET;
       cfg.det_floor = 24'd16;
       cfg.r2_min = 28'd5000;
@@ -2801,11 +3151,41 @@ module dvs_tb;
       cfg.qual_min_lo = 32'h33333333;
       cfg.qual_min_hi = 32'h55555555;
       cfg.charge_rule = 2'b10;
-      setup(cfg, 40, 46);
+
+      apply_reset(4);
+      $display("[%0d] %s: marker in R+257 ignored, word in R+258 dropped in WAIT", cycle, test_name);
+      while (cycle + 1 < cand_open_from - 1)
+        step();
+      next_orbit = 1'b1;
+      step();
+      bad = make_header(TABLE_TILE, 0, 0);
+      bad[95:80] = 16'h1234;
+      send_word(bad);
+      if (seq_state != SEQ_WAIT)
+        bench_error("marker in R+257 was taken");
+      idle(FLAG_DEADLINE + 1);
+      if (sts_flags !== 4'b0001)
+        fail($sformatf("word in WAIT: sts_flags %b, expected 0001", sts_flags));
+      begin_config_orbit();
+      load_tile_cfg(cfg);
+      load_feeder_tables(5, 1'b1);
+      while (upcoming_phase() > 12)
+        step();
+      $display("[%0d] %s: configuration orbit ends by count after orbit_length 46 is written at bx %0d, a packet open",
+               cycle, test_name, bx);
+      load_top(40, 46);
+      send_config_word(make_header(TABLE_SCALE, 10, 9));
+      for (int k = 0; k < 5; k++)
+        send_config_word(data_word(standard_scale(200 + k), 1'b0));
+      to_orbit_end();
       ready_mode = READY_FOLLOW;
       $display("[%0d] %s: orbit 0 with cut values other than the reset values", cycle, test_name);
-      full_window(1'b1, 5);
+      full_window(1'b0, 5);
+      if ((seq_state != SEQ_RUN) || (bx != 0))
+        bench_error("configuration orbit did not end by count");
       fill_to_gap(5);
+      if (sts_flags !== 4'b0111)
+        fail($sformatf("configuration orbit by count: sts_flags %b, expected 0111", sts_flags));
       to_orbit_end();
       $display("[%0d] %s: orbit 1, accepts queued behind a held readout", cycle, test_name);
       full_window(1'b1, 5);
@@ -2823,8 +3203,14 @@ module dvs_tb;
       to_window_start();
       require((accept_queue.size() >= 3) && hist_ro_valid[cycle], "accepts queued and a readout pending");
 
-      $display("[%0d] %s: reset from word 4 of crossing 14, traffic continues", cycle, test_name);
-      traffic = physics_crossing(3);
+      // The sorter goes on sending crossings through the reset and the whole
+      // configuration orbit. Nothing before the gap may write a table or a
+      // register, and every valid word there sets CAND.
+      $display("[%0d] %s: reset from word 4 of crossing 14, crossings keep arriving", cycle, test_name);
+      origin = cycle + 1;
+      for (int k = 0; k < 4; k++)
+        upstream_pool[k] = physics_crossing(3);
+      traffic = upstream_pool[0];
       for (int k = 0; k < 8; k++) begin
         next_valid = 1'b1;
         next_data = {traffic[2 * k + 1], traffic[2 * k]};
@@ -2833,10 +3219,12 @@ module dvs_tb;
         step();
       end
       ready_mode = READY_FOLLOW;
+      lookalikes = 0;
       while (cycle + 1 < cand_open_from - 1) begin
-        next_valid = random_percent(50);
+        void'(upstream_drive(origin, header));
         next_l1a = random_percent(5);
         step();
+        lookalikes += int'(header);
       end
       $display("[%0d] %s: word, marker and accept in R+257 ignored; marker and accept in R+258 taken", cycle,
                test_name);
@@ -2849,39 +3237,112 @@ module dvs_tb;
       accept_burst(1, lost_bx);
       if (seq_state != SEQ_CONFIG)
         bench_error("marker in R+258 not taken");
-      idle(120);
-      require(readouts == readouts_before + 1, "exactly one readout for accepts in R+257 and R+258");
+      $display("[%0d] %s: %0d look-alike headers while in reset and WAIT; configuration orbit started", cycle,
+               test_name, lookalikes);
 
-      $display("[%0d] %s: processing with reset register values and the kept feeder tables", cycle, test_name);
+      lookalikes = 0;
+      marker_cycle = -1;
+      while (!((upcoming_bx() == int'(gap_start) - 1) && (upcoming_phase() == 0))) begin
+        // Let the sorter fall quiet from bx 300 to 100 windows before the gap, to save time
+        if ((bx >= 300) && (bx < int'(gap_start) - 100)) begin
+          $display("[%0d] %s: %0d look-alike headers dropped, sorter quiet from bx %0d to %0d", cycle, test_name,
+                   lookalikes, bx, int'(gap_start) - 101);
+          sleep_until(cycle + (int'(gap_start) - 100 - bx) * 28 - phase);
+          continue;
+        end
+        sorter_phase0 = upstream_drive(origin, header);
+        // Send the sorter's own orbit marker once, in a HELD window
+        if (sorter_phase0 && (marker_cycle < 0) && (bx >= 100)) begin
+          next_orbit = 1'b1;
+          marker_cycle = cycle + 1;
+        end
+        step();
+        if (header) begin
+          lookalikes++;
+          if (last_word_role != WORD_DROPPED)
+            bench_error($sformatf("look-alike header at bx %0d of the configuration orbit not dropped", bx));
+        end
+        if ((marker_cycle >= 0) && (cycle == marker_cycle + FLAG_DEADLINE + 1)) begin
+          if ((seq_state != SEQ_CONFIG) || (sts_flags !== 4'b0101))
+            fail($sformatf("sorter marker in cycle %0d of the configuration orbit: sts_flags %b, expected 0101",
+                           marker_cycle, sts_flags));
+          else
+            $display("[%0d] %s: sorter marker at bx %0d ignored, ORBIT set", cycle, test_name, bx);
+        end
+        if (cycle == cand_open_from + 120) begin
+          require(readouts == readouts_before + 1, "exactly one readout for accepts in R+257 and R+258");
+          if (sts_flags[FLAG_CAND] !== 1'b1)
+            fail("candidate words in the configuration orbit did not set CAND");
+          else
+            $display("[%0d] %s: candidate words in the configuration orbit set CAND", cycle, test_name);
+        end
+      end
+      require(marker_cycle >= 0, "sorter marker sent");
+      $display("[%0d] %s: %0d look-alike headers dropped in the configuration orbit", cycle, test_name,
+               lookalikes);
+
+      // Look-alike packets in the last window before the gap
+      idle(5);
+      for (int p = 0; p < 2; p++)
+        for (int k = 0; k < 3; k++)
+          if (lookalike_word(p, k, word)) begin
+            send_word(word);
+            if (last_word_role != WORD_DROPPED)
+              bench_error($sformatf("look-alike word in phase %0d of bx %0d not dropped", phase, bx));
+          end
+      to_config_window();
+      if (bx != 3444)
+        bench_error($sformatf("configuration period of the configuration orbit opens at bx %0d", bx));
+      $display("[%0d] %s: configuration period opens at bx %0d, scale entries 100 to 103 written", cycle,
+               test_name, bx);
+      values.delete();
+      for (int k = 0; k < 4; k++) begin
+        old_scale[k] = scale_table[100 + k];
+        values.push_back(standard_scale(150 + k));
+      end
+      send_packet(TABLE_SCALE, 100, values);
+      to_orbit_phase(2);
+      $display("[%0d] %s: last window bx %0d, gap_start 40 and orbit_length 46 written", cycle, test_name, bx);
+      load_top(40, 46);
+      to_orbit_end();
+
+      $display("[%0d] %s: processing with reset cut values, the kept feeder tables and the new scale entries",
+               cycle, test_name);
       auto_accept_percent = 40;
       auto_accept_depth = 4;
-      full_window(1'b1);
-      for (int w = 1; w < 48; w++) begin
+      visible = 0;
+      for (int w = 0; w < 40; w++) begin
+        candidates = physics_crossing(2);
+        plant_vertex(candidates, 12, 13, -1, 100 + (w % 4));
+        plant_vertex(candidates, 14, 15, -1, 100 + ((w + 2) % 4));
+        if (result_of(candidates, 8'hff, tile_cfg) != result_with_scale(candidates, old_scale))
+          visible++;
         if (w == 24)
           ready_mode = READY_EARLY;
-        full_window();
+        if (w == 0)
+          send_crossing(candidates, 8'hff, 1'b1);
+        else begin
+          to_window_start();
+          send_crossing(candidates);
+        end
       end
-      require(crossings[$].bx == 47, "crossings past bx 40 with the reset gap_start");
+      require(visible >= 5, "crossings whose results the new scale entries change");
+      // A crossing at bx 40 falls in the gap that was written
+      to_window_start();
+      traffic = physics_crossing(3);
+      for (int k = 0; k < 8; k++)
+        send_word({traffic[2 * k + 1], traffic[2 * k]});
+      require((bx == 40) && (kind != WINDOW_ACTIVE), "crossing at bx 40 dropped");
+      to_orbit_end();
+      full_window(1'b1);
+      full_window();
+      full_window();
+      full_window();
+      accept_burst(1, 0);
       ready_mode = READY_FOLLOW;
       auto_accept_percent = 0;
       idle(100);
-      expect_flags(4'b0000, "after reset");
-
-      $display("[%0d] %s: marker in R+257 ignored, word in R+258 dropped in WAIT", cycle, test_name);
-      next_rst_n = 1'b0;
-      idle(3);
-      next_rst_n = 1'b1;
-      step();
-      while (cycle + 1 < cand_open_from - 1)
-        step();
-      next_orbit = 1'b1;
-      step();
-      bad = make_header(TABLE_TILE, 0, 0);
-      bad[95:80] = 16'h1234;
-      send_word(bad);
-      if (seq_state != SEQ_WAIT)
-        bench_error("marker in R+257 was taken");
-      expect_flags(4'b0001, "marker in R+257");
+      expect_flags(4'b0101, "after reset in mid-traffic");
       require((ready_with_first_valid > 5) && (early_ready_ignored > 5), "ready in the first cycle and one early");
       report_and_finish();
     endtask
@@ -3008,16 +3469,16 @@ module dvs_tb;
       ready_mode = READY_RANDOM;
       idle(20);
 
+      ring_reuse();
+
       $display("[%0d] %s: queue full", cycle, test_name);
-      quick_setup(220, 236);
       ready_mode = READY_LOW;
-      full_window(1'b1);
-      for (int w = 1; w < 10; w++)
+      for (int w = 0; w < 10; w++)
         full_window();
-      accept_burst(1, 5);
+      accept_burst(1, bx - 4);
       for (int w = 0; w < 5; w++)
         full_window();
-      accept_burst(11, 0);
+      accept_burst(11, bx - 14);
       for (int w = 0; w < 6; w++)
         full_window();
       ready_mode = READY_RANDOM;
@@ -3025,6 +3486,86 @@ module dvs_tb;
         full_window();
       require(full_drops == 3, "three accepts dropped at a full queue");
       report_and_finish();
+    endtask
+
+    // Orbit of 492 windows (236 modulo 256, as 3564). Crossing 266 (entry 10)
+    // is accepted twice 128 windows later behind a held readout. The first
+    // accept is served at age 99 and must return crossing 266. The second waits
+    // past crossing 10 of the next orbit, which rewrites entry 10, and must be
+    // dropped for its age.
+    task ring_reuse();
+      int own;
+      int next_own;
+      int first_arrival;
+      int first_readout;
+      int drops_before;
+      bit released;
+      bit next_orbit_started;
+      $display("[%0d] %s: ring reuse, gap_start 480 and orbit_length 492 from the next window", cycle, test_name);
+      to_orbit_phase(2);
+      load_top(480, 492);
+      to_window_start();
+      send_crossing(physics_crossing(3), 8'hff, 1'b1);
+      to_window_of(266);
+      send_crossing(physics_crossing(5));
+      own = crossings.size() - 1;
+      require(crossings[own].expected != '0, "crossing 266 has pairs");
+      to_window_of(390);
+      ready_mode = READY_LOW;
+      step();
+      accept_burst(1, 389);
+      while (!((upcoming_phase() == 1) && (upcoming_bx() == 394)))
+        step();
+      require(hist_ro_valid[cycle], "readout of bx 389 held");
+      $display("[%0d] %s: ring reuse, two accepts for crossing 266 at bx 394", cycle, test_name);
+      first_arrival = cycle + 1;
+      first_readout = readout_log.size();
+      drops_before = age_drops;
+      accept_burst(2, 266);
+
+      // Serve the first accept at age 99, in window 1 of the next orbit
+      released = 1'b0;
+      next_orbit_started = 1'b0;
+      next_own = -1;
+      while (!next_orbit_started || (upcoming_bx() < 14)) begin
+        if ((upcoming_phase() == 0) && (upcoming_bx() == 0)) begin
+          send_crossing(physics_crossing(3), 8'hff, 1'b1);
+          next_orbit_started = 1'b1;
+        end else if (next_orbit_started && (upcoming_phase() == 0) && (upcoming_bx() == 10)) begin
+          send_crossing(physics_crossing(5));
+          next_own = crossings.size() - 1;
+        end else if (!released && (hist_starts[cycle] - hist_starts[first_arrival] >= 99)) begin
+          ready_mode = READY_HIGH;
+          step();
+          ready_mode = READY_LOW;
+          released = 1'b1;
+        end else
+          step();
+      end
+      require(next_own >= 0, "crossing 10 of the next orbit sent");
+      require(crossings[next_own].expected != crossings[own].expected, "crossing 10 differs from crossing 266");
+
+      // Hand over the first readout long after entry 10 was rewritten
+      $display("[%0d] %s: ring reuse, second accept released at bx %0d of the next orbit", cycle, test_name, bx);
+      ready_mode = READY_RANDOM;
+      idle(20);
+      if (age_drops != drops_before + 1)
+        fail($sformatf("ring reuse: %0d accepts dropped for age, expected 1", age_drops - drops_before));
+      if (readout_log.size() != first_readout + 1)
+        fail($sformatf("ring reuse: %0d readouts for two accepts of crossing 266, expected 1",
+                       readout_log.size() - first_readout));
+      if (readout_log.size() > first_readout)
+        require(hist_starts[readout_log[first_readout].cycle - 4] - hist_starts[first_arrival] == 99,
+                "first accept read at age 99");
+      for (int k = first_readout; k < readout_log.size(); k++) begin
+        if (readout_log[k].data === crossings[next_own].expected)
+          fail($sformatf("ring reuse: readout in cycle %0d returned crossing 10 of the next orbit",
+                         readout_log[k].cycle));
+        else if ((readout_log[k].bx !== 8'd10) || (readout_log[k].data !== crossings[own].expected))
+          fail($sformatf("ring reuse: readout in cycle %0d has ro_bx %0d and %h, expected bx 10 and %h",
+                         readout_log[k].cycle, readout_log[k].bx, readout_log[k].data, crossings[own].expected));
+      end
+      $display("[%0d] %s: ring reuse, crossing 266 read at age 99, the later accept dropped", cycle, test_name);
     endtask
 
     function bit equal_key_tiles(logic [127:0] result, int t0, int t1, int t2, int t3);
@@ -3063,7 +3604,7 @@ module dvs_tb;
       cfg_two.det_floor = 24'd3;
       cfg_three = cfg_one;
       cfg_three.det_floor = 24'd1;
-      setup(cfg_one, 24, 30);
+      setup_tables(cfg_one);
       ready_mode = READY_FOLLOW;
 
       // Give trig and scale entries 200 and 201 the values that produce the lines
@@ -3076,7 +3617,7 @@ module dvs_tb;
       values.push_back(32'd6783);
       values.push_back(32'd33301);
       send_packet(TABLE_SCALE, 200, values);
-      idle(2);
+      setup_top(24, 30);
 
       // Group one, floor 0
       for (int sign = -1; sign <= 1; sign += 2)
@@ -3162,7 +3703,9 @@ module dvs_tb;
       cfg_three.point_limit = limit;
       to_config_window();
       load_tile_cfg(cfg_three);
-      to_orbit_end();
+      // Lengthen the last orbit for the dropped accept and start it early
+      load_top(24, 64);
+      idle(4);
       $display("[%0d] %s: group 3, point_limit %0d puts a tie exactly at the cut:%s", cycle, test_name, limit,
                record_text(result_of(candidates, mask, cfg_three)));
       send_crossing(candidates, mask, 1'b1);
@@ -3170,7 +3713,98 @@ module dvs_tb;
         to_window_start();
         send_crossing(physics_crossing(4));
       end
+      dropped_accept(cfg_one);
       report_and_finish();
+    endtask
+
+    // Fill the accept queue behind a held readout, drop one accept, then send
+    // more. Every readout must name its own accept on ro_bx.
+    task dropped_accept(tile_cfg_t cfg);
+      int first_readout;
+      int drops_before;
+      int push_cycle;
+      int expected[$];
+      int index;
+      logic [127:0] data[int];
+      $display("[%0d] %s: dropped accept, crossings at bx 0 to 15 for distinct ring entries", cycle, test_name);
+      to_config_window();
+      load_tile_cfg(cfg);
+      send_crossing(physics_crossing(4), 8'hff, 1'b1);
+      for (int w = 1; w <= 15; w++)
+        full_window();
+      for (int k = crossings.size() - 16; k < crossings.size(); k++)
+        data[crossings[k].bx] = crossings[k].expected;
+      for (int a = 0; a <= 15; a++) begin
+        require(data[a] != '0, "results with pairs at bx 0 to 15");
+        for (int b = a + 1; b <= 15; b++)
+          require(data[a] != data[b], "distinct results at bx 0 to 15");
+      end
+      ready_mode = READY_LOW;
+      drops_before = full_drops;
+      first_readout = readout_log.size();
+      while (upcoming_bx() < 17)
+        step();
+
+      // Hold the readout of bx 15, queue eight accepts and drop a ninth
+      accept_burst(1, 15);
+      expected.push_back(15);
+      while (!hist_ro_valid[cycle])
+        step();
+      accept_burst(8, 7);
+      for (int k = 7; k < 15; k++)
+        expected.push_back(k);
+      idle(3);
+      require((accept_queue.size() == QUEUE_DEPTH) && hist_ro_valid[cycle], "queue full behind a held readout");
+      $display("[%0d] %s: dropped accept, queue full, accept for bx 0 dropped", cycle, test_name);
+      accept_burst(1, 0);
+      idle(FLAG_DEADLINE + 1);
+      if (full_drops != drops_before + 1)
+        fail($sformatf("dropped accept: %0d accepts dropped, expected 1", full_drops - drops_before));
+      if (sts_flags[FLAG_L1A] !== 1'b1)
+        fail("dropped accept: L1A not set");
+
+      // Hand over the held readout, and offer an accept in the cycle in which the
+      // head leaves, so that it refills the slot that ro_bx is loaded from
+      idle(3 * 28);
+      while (upcoming_phase() != 9)
+        step();
+      ready_mode = READY_HIGH;
+      step();
+      ready_mode = READY_LOW;
+      push_cycle = cycle + 1;
+      accept_burst(1, 1);
+      expected.push_back(1);
+      idle(4);
+      require(hist_read[push_cycle], "head left the full queue in the cycle of the next accept");
+
+      // Take the rest with ro_ready toggling, with two more accepts
+      ready_mode = READY_RANDOM;
+      while (accept_queue.size() > 6)
+        step();
+      accept_burst(1, 2);
+      expected.push_back(2);
+      idle(10);
+      accept_burst(1, 3);
+      expected.push_back(3);
+      index = 0;
+      while (((accept_queue.size() > 0) || hist_ro_valid[cycle]) && (index < 400)) begin
+        step();
+        index++;
+      end
+      if (readout_log.size() - first_readout != expected.size())
+        fail($sformatf("dropped accept: %0d readouts for %0d accepts kept", readout_log.size() - first_readout,
+                       expected.size()));
+      foreach (expected[k]) begin
+        readout_t r;
+        if (first_readout + k >= readout_log.size())
+          break;
+        r = readout_log[first_readout + k];
+        if ((r.bx !== 8'(expected[k])) || (r.data !== data[expected[k]]))
+          fail($sformatf("dropped accept: readout %0d in cycle %0d has ro_bx %0d and %h, expected bx %0d and %h", k,
+                         r.cycle, r.bx, r.data, expected[k], data[expected[k]]));
+      end
+      $display("[%0d] %s: dropped accept, %0d readouts in accept order, none for bx 0", cycle, test_name,
+               expected.size());
     endtask
 
     // Send one edge case: four crossings on the tight cuts, then one crossing on each
@@ -3521,7 +4155,18 @@ module dvs_tb;
       gap_start = GAP_START_RESET;
       orbit_length = ORBIT_LENGTH_RESET;
       last_ro_data = '0;
+      last_ro_bx = '0;
       last_pair_data = '0;
+      window_count = 0;
+      own_checked = 0;
+      own_unchecked = 0;
+      for (int w = 0; w < WINDOW_LOG; w++) begin
+        window_bx[w] = 0;
+        window_start_cycle[w] = 0;
+        window_epoch[w] = -1;
+        window_written[w] = 1'b0;
+        window_data[w] = '0;
+      end
       crossings_checked = 0;
       crossings_good = 0;
       latency_max = 0;
@@ -3572,7 +4217,8 @@ module dvs_tb;
       rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
       if (rng_state == 0)
         rng_state = 1;
-      max_cycles = 40000;
+      max_cycles = 500000;
+      wake_cycle = 0;
       if (!$value$plusargs("trace_from=%d", trace_from))
         trace_from = HISTORY;
       if (!$value$plusargs("trace_to=%d", trace_to))
@@ -3617,7 +4263,8 @@ module dvs_tb;
       l1a_valid = bench.drive_l1a;
       l1a_bx = bench.drive_l1a_bx;
       ro_ready = bench.drive_ready;
-      ->cycle_done;
+      if (bench.cycle >= bench.wake_cycle)
+        ->cycle_done;
     end
   end
 
