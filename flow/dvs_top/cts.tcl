@@ -99,6 +99,34 @@ if {[llength $leaves] == 0} {
 }
 puts "cts: [llength $leaves] leaf buffers on the ungated tree"
 
+# Give each SRAM clock gate a drive of four and move it beside its SRAM's pin
+# The SRAM clock pin and its wire load the gate with about 40 fF, under
+# which the single-drive gate's output slewed to 660 ps and clocked the ring
+# 480 ps after its data registers.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set row_height [ord::microns_to_dbu 0.27]
+set core [$block getCoreArea]
+foreach gate $sram_gates {
+  set sram ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      set sram $iterm
+    }
+  }
+  lassign [$sram getAvgXY] ok px py
+  $gate swapMaster $strong_gate
+  set box [[$sram getInst] getBBox]
+  set gap [ord::microns_to_dbu 0.5]
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set x [expr {max([$core xMin], $px - [$strong_gate getWidth] - $gap)}]
+  } else {
+    set x [expr {min([$core xMax] - [$strong_gate getWidth], $px + $gap)}]
+  }
+  set y [expr {[$core yMin] + ($py - [$core yMin]) / $row_height * $row_height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 # Hang each SRAM clock gate on the nearest leaf
 foreach gate $sram_gates {
   lassign [[$gate findITerm CLK] getAvgXY] ok x y
