@@ -162,11 +162,17 @@ module dvs_sequencer
       phase <= 5'd0;
       bx <= 12'd0;
     end else if (orbit_take) begin
-      state <= state_wait ? STATE_CONFIG : STATE_RUN;
+      if (state_wait) begin
+        state <= STATE_CONFIG;
+      end else begin
+        state <= STATE_RUN;
+      end
       phase <= 5'd1;
       bx <= 12'd0;
     end else if (phase_last) begin
-      state <= after_run ? STATE_RUN : state;
+      if (after_run) begin
+        state <= STATE_RUN;
+      end
       phase <= 5'd0;
       bx <= bx_after;
     end else begin

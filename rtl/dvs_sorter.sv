@@ -15,32 +15,59 @@ module dvs_sorter
 
   localparam int KEEP = 4;
 
-  logic capture_clock;
   logic sort_clock;
   logic output_clock;
 
   logic [TILES-1:0]       capture_valid;
   logic [TILES-1:0][31:0] capture_record;
+  logic [16:0]            capture_key [TILES];
 
   logic                   order_valid;
   logic [TILES-1:0][31:0] order_record;
-  logic [TILES-1:0][TILES-1:0] order_above;
+  logic [TILES-1:0]       order_above [TILES];
+  logic [TILES-1:0]       compare [TILES];
 
   logic                  select_valid;
   logic [KEEP-1:0][31:0] select_record;
 
-  logic [TILES-1:0][TILES-1:0] above;
-  logic [TILES-1:0][2:0]       rank;
+  logic [TILES-1:0]      above [TILES];
+  logic [2:0]            rank [TILES];
   logic [KEEP-1:0][31:0]       chosen;
 
-  // Gate the capture and the sorter stages on the captured enable
-  dvs_clock_gate u_capture_gate (
-    .clk(clk),
-    .enable(enable | ~reset_n),
-    .test_enable(scan_enable),
-    .gated_clk(capture_clock)
-  );
+  // Capture each tile's result on a clock gate of its own
+  // The capture registers sit beside each tile's result pins. One gate for
+  // all eight spread its clock along the spine and clocked the captures
+  // 150 ps after the sorter stage.
+  for (genvar t = 0; t < TILES; t++) begin : g_capture
+    logic        capture_clock;
+    logic        valid;
+    logic [31:0] record;
 
+    dvs_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(enable | ~reset_n),
+      .test_enable(scan_enable),
+      .gated_clk(capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      record <= tile_record[t];
+    end
+
+    always_ff @(posedge capture_clock) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= tile_valid[t];
+      end
+    end
+
+    assign capture_record[t] = record;
+    assign capture_key[t] = record[31:15];
+    assign capture_valid[t] = valid;
+  end
+
+  // Gate the sorter stages on the captured enable
   dvs_clock_gate u_sort_gate (
     .clk(clk),
     .enable(enable | ~reset_n),
@@ -57,26 +84,19 @@ module dvs_sorter
     .gated_clk(output_clock)
   );
 
-  // Capture the tile results
-  always_ff @(posedge capture_clock) begin
-    capture_record <= tile_record;
-  end
-
-  always_ff @(posedge capture_clock) begin
-    if (!reset_n) begin
-      capture_valid <= '0;
-    end else begin
-      capture_valid <= tile_valid;
+  // Compare every pair of records on valid and key, the lower tile winning a tie
+  always_comb begin
+    for (int i = 0; i < TILES; i++) begin
+      for (int j = 0; j < TILES; j++) begin
+        compare[i][j] = (i < j) && (capture_key[i] >= capture_key[j]);
+      end
     end
   end
 
-  // Compare every pair of records on valid and key, the lower tile winning a tie
   always_ff @(posedge sort_clock) begin
     order_record <= capture_record;
     for (int i = 0; i < TILES; i++) begin
-      for (int j = 0; j < TILES; j++) begin
-        order_above[i][j] <= (i < j) && (capture_record[i][31:15] >= capture_record[j][31:15]);
-      end
+      order_above[i] <= compare[i];
     end
   end
 

@@ -71,9 +71,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[string match {u_spine.*} $name] || [regexp {^u_sequencer\.(enable|reset)_spine} $name]} {
     lappend spine_registers $inst
-  } elseif {[regexp {^u_sorter\.capture_record\[(\d+)\]} $name -> bit]} {
-    dict lappend captures [expr {$bit / 32}] $inst
-  } elseif {[regexp {^u_sorter\.capture_valid\[(\d+)\]} $name -> tile]} {
+  } elseif {[regexp {^u_sorter\.g_capture\[(\d+)\]\.(record|valid)} $name -> tile]} {
     dict lappend captures $tile $inst
   }
 }
