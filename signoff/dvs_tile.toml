@@ -2,10 +2,13 @@ include = "signoff/dvs_tile.limits.toml"
 design = "designs/dvs_tile.json"
 patience = 2
 
+[vars]
+final = "build/dvs_tile/final"
+
 [files]
 synth = "build/dvs_tile/synth/dvs_tile.synth.v"
-odb = "build/dvs_tile/final/dvs_tile.odb"
-gds = "build/dvs_tile/final/dvs_tile.gds"
+odb = "$final/dvs_tile.odb"
+gds = "$final/dvs_tile.gds"
 
 [[mode]]
 name = "func"

@@ -5,6 +5,23 @@ source flow/scripts/load.tcl
 source flow/scripts/report_corners.tcl
 set reports [file dirname $::env(OUTPUT)]
 
+# Rename nets that carry a port's name but have left its port
+# Stitching moves each scan_out port off the constant net that synthesis
+# gave it, and that net keeps the port's name. A netlist written from the
+# database would then tie the port low beside its chain's last flop.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {\[ _ \] {}} $name]_constant"
+    puts "final: net $name renamed, as its port is not on it"
+  }
+}
+
+# Write the netlist ahead of fill, which adds only physical cells
+write_verilog [file rootname $::env(OUTPUT)].v
+
 # Fill the rows
 # Decaps are left out, because after routing their M1 can come too close to
 # the wires. Each flavour needs its own fillers, because the placer matches
@@ -43,3 +60,6 @@ report_checks -path_delay min -group_path_count 10 -format summary
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save a picture of the routed layout
+save_image -width 640 [file rootname $::env(OUTPUT)].png
