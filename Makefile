@@ -165,6 +165,16 @@ check-scan: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 check-reset:
 	python3 tools/reset_x.py --out build/checks/reset
 
+# Flat timing of the whole hierarchy in sta, both modes and corners, with
+# clock insertion and spread at each level
+.PHONY: check-flat check-gating
+check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
+	FLAT_STA_OUT=build/checks/flat tclsh tools/flat_sta_run.tcl
+
+# Flop cycles gated off on the sustained workload
+check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
+	python3 tools/gated_cycles.py --tile-db $(TILE)/final/dvs_tile.odb --top-db $(TOP)/final/dvs_top.odb
+
 signoff:
 	signoff run signoff/dvs_tile.toml
 	signoff run signoff/dvs_top.toml
