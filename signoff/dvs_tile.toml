@@ -25,6 +25,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the back end swaps every flop for its scan twin and stitches the chains by placement"
 
+# The tile takes a pair's candidate numbers from its pair schedule, so the
+# index field of each line (bits 61:58) is carried on the operand bus but
+# never read here
+[[allow]]
+what = "unread_input"
+names = ["op_data[58]", "op_data[59]", "op_data[60]", "op_data[61]",
+         "op_data[122]", "op_data[123]", "op_data[124]", "op_data[125]"]
+reason = "the candidate numbers of a pair come from the tile's pair schedule, not from the line's index field"
+
+# Power over the sustained traffic of the workload run, not the wait for the
+# configuration orbit's gap that comes before it
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # SRAMs of the top, which the testbench simulates around the tile
 [[macro]]
 name = "fakeram7_256x32"

@@ -38,6 +38,10 @@ lib = { slow = "build/dvs_tile/views/dvs_tile_slow.lib", typical = "build/dvs_ti
 # Bump feed points, written by flow/dvs_top/power_sources.tcl from the top's grid
 # (44 VDD and 40 VSS bumps of 16 um, 50 um apart on each rail)
 [power]
+# Power over the sustained traffic of the workload run, not the wait for the
+# configuration orbit's gap that comes before it
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 16.080, 4.565],
   ["M9", 16.080, 8.565],

@@ -2476,6 +2476,7 @@ module dvs_tb;
       ready_mode = READY_RANDOM;
       auto_accept_percent = 30;
       auto_accept_depth = 6;
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
       for (int orbit = 0; orbit < 4; orbit++) begin
         $display("[%0d] %s: orbit %0d, 40 full crossings back to back", cycle, test_name, orbit);
         full_window(1'b1);
@@ -2492,6 +2493,7 @@ module dvs_tb;
           to_orbit_end();
       end
       drain();
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
       ratio = (crossings.size() > 0) ? real'(crossings_good) / real'(crossings.size()) : 0.0;
       require(crossings.size() == 160, "160 crossings sent");
       require(readouts > 20, "readouts during the workload");

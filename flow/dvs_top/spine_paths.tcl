@@ -88,7 +88,7 @@ foreach {label pattern} {
   "operand spine register" {^u_spine\.}
   "enable spine register" {^u_sequencer\.enable_spine}
   "reset spine register" {^u_sequencer\.reset_spine}
-  "result capture registers" {^u_sorter\.capture_}
+  "result capture registers" {^u_sorter\.g_capture}
   "enable and reset captures" {^(enable|reset)_}
 } {
   set xs {}

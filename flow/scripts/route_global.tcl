@@ -23,7 +23,6 @@ estimate_parasitics -global_routing
 report_corners global
 
 # Repair slew and timing on the routed estimates
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 report_cell_mix setup
@@ -32,7 +31,12 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Route globally again after the repair
+# At the top, the incremental router left nets of the repaired cells with
+# slews of 1.6 ns where placement estimates gave 130 ps, and slack fell from
+# -50 to -597 ps. A full second pass costs about four minutes there.
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 global_connect
 
