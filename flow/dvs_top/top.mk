@@ -91,7 +91,8 @@ $(TOP)/route/dvs_top.odb: $(TOP)/route/global.odb flow/scripts/route_detail.tcl 
 
 $(TOP)/final/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log
 
 # Stream the top with the tiles' layouts
 # The fakeram SRAMs are abstracts with no layout, so their cells stay empty.
