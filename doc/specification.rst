@@ -530,6 +530,20 @@ With ``A`` the cell area after synthesis and scan, the core is
 ``W x H`` with ``W = 1.5*H`` and ``W*H = A/0.62``. The outline is frozen at
 RTL freeze from the frozen netlist.
 
+The RTL is frozen at commit ``e954271``. The frozen tile netlist has 34,503
+cells and 4,605.6 um2 of cell area after scan, which gives this outline:
+
+==========  ====================  ==========
+Outline     Size (um)             Area (um2)
+==========  ====================  ==========
+core        105.732 x 70.470      7,450.9
+die         107.892 x 72.630      7,836.2
+==========  ====================  ==========
+
+The die adds a 1.08 um margin on each side of the core. After freeze an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
+
 IR drop
 ^^^^^^^
 

@@ -22,6 +22,21 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 report_corners global
 
+# Keep the routed database before the repair, with its worst slacks
+proc worst_slacks {} {
+  set setup 1.0
+  set hold 1.0
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
+  }
+  return [list $setup $hold]
+}
+set unrepaired [file rootname $::env(OUTPUT)]_unrepaired.odb
+write_db $unrepaired
+lassign [worst_slacks] setup_before hold_before
+
 # Repair slew and timing on the routed estimates
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -32,10 +47,11 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 detailed_placement
 
-# Route globally again after the repair
-# At the top, the incremental router left nets of the repaired cells with
-# slews of 1.6 ns where placement estimates gave 130 ps, and slack fell from
-# -50 to -597 ps. A full second pass costs about four minutes there.
+# Route globally again after the repair, with fresh pin access
+# At the top, routing again with the pin access of the first pass left
+# routes that miss moved pins (EST-0026), and the estimates then read slews
+# of 1.6 ns and slack of -500 ps where placement estimates gave -17 ps.
+pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 global_connect
@@ -45,6 +61,16 @@ estimate_parasitics -global_routing
 report_cell_mix global
 report_corners repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_guides [file rootname $::env(OUTPUT)].guide
-write_db $::env(OUTPUT)
+
+# Keep the repair only where it did not make slack worse
+lassign [worst_slacks] setup_after hold_after
+puts [format "global: worst setup %.1f ps before the repair, %.1f after; worst hold %.1f before, %.1f after" \
+  [expr {1e12 * $setup_before}] [expr {1e12 * $setup_after}] [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
+if {$setup_after < $setup_before - 10e-12 || $hold_after < $hold_before - 10e-12} {
+  puts "global: the repair made slack worse, so the database before it is kept"
+  file copy -force $unrepaired $::env(OUTPUT)
+} else {
+  write_guides [file rootname $::env(OUTPUT)].guide
+  write_db $::env(OUTPUT)
+}
 
