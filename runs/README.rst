@@ -15,8 +15,12 @@ tile, split products, QW14  placement    -15         -40    +12 ideal   -       
 tile, QW12                  placement    +4.6        0      +11 ideal   -          -           4,632       tile-place
 tile, clock tree            cts          +10.2       0      +6.9 fast   -          -           4,934       tile-backend
 tile, global route          groute       -4.0        -11.5  +3.1 fast   0          -           4,934       tile-backend
-tile, detailed route        droute, it1  -           -      -           -          1,583       -           tile-backend
+tile, detailed route        droute       -           -      -           -          0           -           tile-signoff
+tile, extracted             final        -59.9       -1132  -0.3 fast   -          0           4,916       tile-signoff
 top, first placement        placement    -137        -3111  -15          -          -           -           top-place
 top, sequencer port paths   placement    -63         -263   -            -          -           -           top-place
 top, scan pins by column    placement    -40         -40    -            -          -           -           top-place
+top, placement at freeze    placement    0 ideal     0      -           -          -           -           top-backend
+top, clock tree             cts          +7.2        0      +6.8 fast   -          -           -           top-backend
+top, global route           groute       -49.9       -750   -60.4 fast  0          -           -           top-backend
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================
