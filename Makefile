@@ -169,6 +169,9 @@ check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	python3 tools/gated_cycles.py --tile-db $(TILE)/final/dvs_tile.odb --top-db $(TOP)/final/dvs_top.odb
 
-signoff:
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks
+signoff: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_tile.toml
 	signoff run signoff/dvs_top.toml
+	$(MAKE) check-floorplan check-shares check-scan check-reset check-flat check-gating

@@ -27,3 +27,14 @@ branches 100%; mutants 29 of 30 and 20 of 20 at the top (412 s) and 29 of 30
 and 19 of 20 at the tile (197 s); the early runs passed lock, placement (taps),
 exceptions, constrained and sdc at the tile, and sdc, constrained and
 exceptions at the top on its synthesized netlist.
+
+After RTL freeze
+----------------
+
+``.ci/run`` was run again from a fresh clone of commit ``c3d071b`` plus the
+records after it, with an empty HOME, under ``nice`` while the top's detailed
+routing used 12 of the 15 cores. It passed in 1,157 s (19 min). Both levels
+passed lock (N/A there), design, bench (14 of 14), coverage (100% of lines and
+branches) and mutants, the early runs of both levels and the tile's
+floorplan check. The top's synthesis in that run read tile views written from
+the placed tile, as the Makefile's ``test`` target sets.

@@ -30,9 +30,9 @@ Figures name the run that made them; the records are in `runs/`.
 | Tile size | 26,000 cells planned, corrected to 35,000 | 34,503 cells at QW 12 | tile synthesis (`runs/cell-count.rst`) |
 | Top's own logic | about 16,000 cells | 19,405 cells | top synthesis (`runs/top-place.rst`) |
 | Tile outline | 62% utilization at freeze | core 105.732 x 70.470 um, die 107.892 x 72.630 um; 66.4% used after routing | tile sign-off run |
-| Channels between tiles | at most 10 um | 7.99 um | top placement, floorplan check |
-| SLVT share | at most 28% of cells | 0.5% (routed tile) | tile sign-off run |
-| Flops behind global-enable gates | at least 85% | 94.3% of 34,422 flops (netlist); 71.6% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` on the placed netlists |
+| Channels between tiles | at most 10 um | 7.88 um | placed top, `make check-floorplan` |
+| SLVT share | at most 28% of cells | 0.4% of the routed tile's cells | `check_shares.tcl` on the final tile |
+| Flops behind global-enable gates | at least 85% | 94.2% of 34,431 flops (netlist); 71.6% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` on the placed netlists |
 | Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.37 mW; top not measured | tile sign-off run |
 | Scan shift | every chain | tile: 4 of 4 chains pass on the final netlist | `make check-scan` |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
