@@ -63,3 +63,38 @@ fresh pin access as well, while placement estimates of the same database gave
 cause was not found, so ``flow/scripts/route_global.tcl`` now keeps the
 database from before the repair when the repair makes slack worse, and
 detailed routing started from it.
+
+Detailed routing and the final top
+----------------------------------
+
+Detailed routing on 12 threads took 38 minutes (violations 4,520, 682, 492,
+9, 17, 17, then 0) with a peak of 13.6 GB. It used 311,723 um of wire and
+268,843 vias, almost nothing on M7. Fill, extraction and the GDS merge with
+the routed tile followed; the fakeram SRAMs stay empty cells, since the kit
+has no layout for them.
+
+.. image:: img/dvs_top_routed.png
+
+===================  ===================  =========  ===========  =========
+Step                 Slow setup WNS/TNS   Slow hold  Fast setup   Fast hold
+===================  ===================  =========  ===========  =========
+global route         -49.9 / -749.7       -12.3      +84.7        -60.4
+extracted            -39.8 / -221.9       -2.7       +96.2        -44.9
+===================  ===================  =========  ===========  =========
+
+The worst setup paths at SS:
+
+- ``scan_in[9]`` to ``u_tile_1/scan_in[1]``, -39.8 ps. The scan pins of each
+  tile sit on the south edge under its column, so the inputs of the lower
+  row climb past the tile to its pins on the north edge. In ``func`` this
+  path carries no function, but it is timed with the port budget.
+- ``u_sorter.g_capture[0].record[17]`` to ``u_sorter.order_above[0][2]``,
+  -34.1 ps, and five more sorter comparisons down to -7 ps. The capture
+  registers are still clocked up to 90 ps after the sorter stage.
+- ``cand_orbit`` to ``u_sequencer.window_zero``, -9.1 ps.
+
+The worst hold paths at FF are scan links from the spine's operand register
+to the feeder's registers (``u_spine.op_data[56]`` to
+``u_feeder_a.read_side[10]/SI``, -44.9 ps, and 3,052 ps in all). They were met
+after the clock tree on placement estimates, and the repair at global route,
+which would have padded them, was dropped as described above.
