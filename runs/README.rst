@@ -23,4 +23,6 @@ top, scan pins by column    placement    -40         -40    -            -      
 top, placement at freeze    placement    0 ideal     0      -           -          -           -           top-backend
 top, clock tree             cts          +7.2        0      +6.8 fast   -          -           -           top-backend
 top, global route           groute       -49.9       -750   -60.4 fast  0          -           -           top-backend
+top, extracted              final        -39.8       -222   -44.9 fast  -          0           -           top-backend
+flat, both levels           final        -60.0       -9234  -45.2 fast  -          -           -           pending list
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

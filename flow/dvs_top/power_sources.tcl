@@ -69,13 +69,28 @@ set text [read $file]
 close $file
 set marker "# Bump feed points"
 set start [string first $marker $text]
+set kept {}
 if {$start >= 0} {
+  # Keep the other settings of the old power table
+  set inside 0
+  foreach line [split [string range $text $start end] \n] {
+    if {$line eq "\[power\]"} {
+      set inside 1
+    } elseif {[string match "sources.*" $line]} {
+      break
+    } elseif {$inside} {
+      lappend kept $line
+    }
+  }
   set text [string range $text 0 [expr {$start - 1}]]
 }
 set text [string trimright $text]\n\n
 append text "$marker, written by flow/dvs_top/power_sources.tcl from the top's grid\n"
 append text "# ([dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps of 16 um, 50 um apart on each rail)\n"
 append text "\[power\]\n"
+foreach line $kept {
+  append text "$line\n"
+}
 foreach name {VDD VSS} {
   append text "sources.$name = \[\n  [join [dict get $points $name] ",\n  "],\n\]\n"
   puts "sources: $name [dict get $bumps $name] bumps, [llength [dict get $points $name]] points"

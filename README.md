@@ -8,14 +8,15 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed tile](runs/img/dvs_tile_routed.png)
+![Routed top](runs/img/dvs_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit `e954271`, see
-the specification's *Tile outline*). The tile is routed to GDS and its whole
-sign-off run ends OPEN: 24 checks pass, and setup (-59.9 ps) and slew stay
-open on the pair scheduler's select fanout (`runs/tile-signoff.rst`). The top
-is placed, its clock tree is built, and its routing is under way
-(`runs/top-place.rst`). Open items are listed in `signoff/pending`.
+the specification's *Tile outline*). Both levels are routed, extracted and
+streamed to GDS. The tile's whole sign-off run ends OPEN: 24 checks pass, and
+setup (-59.9 ps) and slew stay open on the pair scheduler's select fanout
+(`runs/tile-signoff.rst`). At the top, setup (-34.1 ps), hold (-44.9 ps on
+scan links), slew and the tile abstract it was placed with stay open
+(`runs/top-backend.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,15 +25,16 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup -59.9 ps at SS, extracted (29 endpoints on one select fanout); hold -0.3 ps at FF | tile sign-off run (`runs/tile-signoff.rst`) |
-| Clock period, top | 891 ps | setup +7.2 ps and hold +6.8 ps after the clock tree, placement estimates; -49.9 ps and -60.4 ps at global route | top back end (`runs/top-place.rst`) |
+| Clock period, top | 891 ps | setup -34.1 ps at SS, hold -44.9 ps at FF, extracted | top sign-off run (`runs/top-backend.rst`) |
+| Flat timing, whole hierarchy | no violation | setup -60.0 ps at SS, hold -45.2 ps at FF; clock skew 181 ps over 572 to 753 ps of insertion | `make check-flat` on the final netlists |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 34,503 cells at QW 12 | tile synthesis (`runs/cell-count.rst`) |
 | Top's own logic | about 16,000 cells | 19,405 cells | top synthesis (`runs/top-place.rst`) |
 | Tile outline | 62% utilization at freeze | core 105.732 x 70.470 um, die 107.892 x 72.630 um; 66.4% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.88 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.4% of the routed tile's cells | `check_shares.tcl` on the final tile |
-| Flops behind global-enable gates | at least 85% | 94.2% of 34,431 flops (netlist); 71.6% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` on the placed netlists |
+| SLVT share | at most 28% of cells | 0.4% of the tile's cells, 0.1% of the top's | `check_shares.tcl` on the final databases |
+| Flops behind global-enable gates | at least 85% | 94.2% of 34,431 flops (netlist); 71.6% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` on the final netlists |
 | Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.37 mW; top not measured | tile sign-off run |
 | Scan shift | every chain | tile: 4 of 4 chains pass on the final netlist | `make check-scan` |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
