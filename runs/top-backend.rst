@@ -98,3 +98,50 @@ to the feeder's registers (``u_spine.op_data[56]`` to
 ``u_feeder_a.read_side[10]/SI``, -44.9 ps, and 3,052 ps in all). They were met
 after the clock tree on placement estimates, and the repair at global route,
 which would have padded them, was dropped as described above.
+
+Sign-off
+--------
+
+``signoff run signoff/dvs_top.toml -j 10 --record`` ran on the final top,
+with the tile's views from its routed database. At the time of this record
+these checks had passed: bench, coverage, mutants, gatesim on both netlists,
+equiv, rtl, structure, crossings, placement, grid, routing, antenna, power,
+corners, parasitics and the SDC checks. These stay open:
+
+- ``slack``: setup -34.1 ps at SS (12 endpoints, the sorter comparisons) and
+  hold -44.9 ps at FF (218 endpoints, scan links into the feeder), in both
+  modes.
+- ``electrical``: 77 pins over the slew limit at SS, the worst a port buffer
+  at 467 ps, and 10 pins over the capacitance limit.
+- ``clocks``: port skew up to 51.7 ps at FF against 44.55 ps
+  (``u_ring.accept_address[2]``), and 89 ps clock slew at two pins at TT.
+- ``macros``: the top was placed with the abstract of the placed tile, whose
+  implant-layer obstructions differ from the routed tile's.
+- ``lvs``: 1,048 n-well pieces reach no tap, listed in the column of
+  ``u_tile_7`` (an MX copy); not analyzed.
+- ``ir``: the bump sources had come from an earlier floorplan and one VSS
+  point lay on no wire. They were written again from the final grid, and the
+  drop is read in a run of its own (``build/signoff/top_ir``).
+
+DRC of the whole top, tiles included, ran in 177 windows and had not ended
+when this record was written.
+
+Own checks on the final netlists
+--------------------------------
+
+==================  ==========================================================
+Check               Result
+==================  ==========================================================
+scan shift          36 of 36 chains pass (top 696, 696, 696 and 695 flops,
+                    each tile chain 989), 1,264 s in Icarus
+flat timing, func   setup -60.0 ps at SS (the tiles' own select fanout), hold
+                    -45.2 ps at FF on 342 endpoints
+flat timing, shift  setup met with 3.9 ns to spare, hold -45.2 ps at FF on
+                    217 endpoints
+clock               insertion 572 to 753 ps at SS, skew 181 ps; top registers
+                    635.5 ps on average, each tile's 604.9 to 633.8 ps
+gated cycles        71.6% of the block's flop cycles gated off on the
+                    sustained workload, 28.0% clocked
+shares              94.2% of flops behind global-enable gates; SLVT 0.4% of
+                    the tile's cells and 0.1% of the top's
+==================  ==========================================================
