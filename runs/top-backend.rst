@@ -120,8 +120,11 @@ corners, parasitics and the SDC checks. These stay open:
 - ``lvs``: 1,048 n-well pieces reach no tap, listed in the column of
   ``u_tile_7`` (an MX copy); not analyzed.
 - ``ir``: the bump sources had come from an earlier floorplan and one VSS
-  point lay on no wire. They were written again from the final grid, and the
-  drop is read in a run of its own (``build/signoff/top_ir``).
+  point lay on no wire. They were written again from the final grid, and a
+  run of power and IR alone (``build/signoff/top_ir``) passed: 107.7 mW over
+  the sustained traffic (88.9 mW of it in the tiles and SRAMs) and a static
+  drop of 9.4 mV (1.34%) against the top's 2.5% share. With the tile's own
+  0.09%, the two levels take 1.43% of the 3% limit.
 
 DRC of the whole top, tiles included, ran in 177 windows and had not ended
 when this record was written.

@@ -35,8 +35,8 @@ Figures name the run that made them; the records are in `runs/`.
 | Channels between tiles | at most 10 um | 7.88 um | placed top, `make check-floorplan` |
 | SLVT share | at most 28% of cells | 0.4% of the tile's cells, 0.1% of the top's | `check_shares.tcl` on the final databases |
 | Flops behind global-enable gates | at least 85% | 94.2% of 34,431 flops (netlist); 71.6% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` on the final netlists |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.37 mW; top not measured | tile sign-off run |
-| Scan shift | every chain | tile: 4 of 4 chains pass on the final netlist | `make check-scan` |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.37 mW, top 1.34% at 107.7 mW | tile sign-off run, top power and IR run (`runs/top-backend.rst`) |
+| Scan shift | every chain | 36 of 36 chains pass on the final netlists | `make check-scan` |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 29 of 30 and 20 of 20 (top), 28 of 30 and 19 of 20 (tile) | `signoff run --only coverage,mutants`, tile sign-off run |
 
