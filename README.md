@@ -63,7 +63,7 @@ under it is generated.
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew |
 | `make check-gating` | flop cycles gated off on the sustained workload |
-| `make signoff` | the `signoff` command on both levels (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, and the project's own checks (outside CI). It has not been timed end to end; its stages took about six hours in this session's runs, two of them in the tile's detailed routing |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
 clone with an empty HOME it took 17 to 20 minutes on this machine while other
