@@ -14,9 +14,10 @@ The design is **not signed off**. The RTL is frozen (commit `e954271`, see
 the specification's *Tile outline*). Both levels are routed, extracted and
 streamed to GDS. The tile's whole sign-off run ends OPEN: 24 checks pass, and
 setup (-59.9 ps) and slew stay open on the pair scheduler's select fanout
-(`runs/tile-signoff.rst`). At the top, setup (-34.1 ps), hold (-44.9 ps on
-scan links), slew and the tile abstract it was placed with stay open
-(`runs/top-backend.rst`). Open items are listed in `signoff/pending`.
+(`runs/tile-signoff.rst`). The top's whole run passes DRC, gatesim, equiv and
+14 more checks; setup (-34.1 ps), hold (-44.9 ps on scan links), slew, port
+skew, an n-well tap finding and the tile abstract it was placed with stay
+open (`runs/top-backend.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
