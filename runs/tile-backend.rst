@@ -36,7 +36,8 @@ uncertainty, less than the 8 ps margin wanted for flat timing under the top.
 
 Detailed routing was started from the globally routed database. Its first
 call stopped at once because this OpenROAD rejects ``-bottom_routing_layer``
-(DRT-0509); the flag was removed from ``flow/scripts/route.tcl`` and the
+(DRT-0509); the flag was removed from ``flow/scripts/route.tcl`` (since split into
+``route_global.tcl`` and ``route_detail.tcl``) and the
 router restarted with the same commands in a separate session, so the script
 has not run end to end since. Iteration 0 took 23 minutes and left 8,828
 violations, mostly on M2 and M3; iteration 1 took 26 minutes and left 1,583
