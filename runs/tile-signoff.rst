@@ -98,3 +98,12 @@ SIGNOFF OPEN: 24 checks passed, and ``slack`` and ``electrical`` stay open
 with the figures above. Power over the sustained traffic is 8.37 mW and the
 static IR drop 0.65 mV (0.09%), against the tile's share of 0.5%. The figures
 are in ``runs/signoff.csv``.
+
+Weaknesses
+----------
+
+The mutant check left three survivors in the tile's draw: the reset terms of
+two clock-gate enables in the intersect unit (``u_control_gate`` and
+``u_cut_gate``) and bit 24 of ``range_below``. No test reaches them yet. A
+reset while the pipeline enable is low, with non-zero state behind those
+gates, should show the first two.

@@ -153,3 +153,12 @@ gated cycles        71.6% of the block's flop cycles gated off on the
 shares              94.2% of flops behind global-enable gates; SLVT 0.4% of
                     the tile's cells and 0.1% of the top's
 ==================  ==========================================================
+
+Weaknesses
+----------
+
+The top's mutant check left one survivor, the ``op_cfg`` term of the spine's
+clock-gate enable, which no test reaches yet. The repair at global route is
+unexplained, and the hold misses on the scan links appeared only after
+routing. The lower row's scan inputs climb past their tile, which costs the
+``func`` timing of paths that carry no function there.
