@@ -38,3 +38,6 @@ passed lock (N/A there), design, bench (14 of 14), coverage (100% of lines and
 branches) and mutants, the early runs of both levels and the tile's
 floorplan check. The top's synthesis in that run read tile views written from
 the placed tile, as the Makefile's ``test`` target sets.
+
+A last run from a fresh clone of ``40edca3``, with the machine otherwise idle,
+passed in 991 s (17 min) with the same checks and results.
