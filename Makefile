@@ -170,8 +170,18 @@ check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	python3 tools/gated_cycles.py --tile-db $(TILE)/final/dvs_tile.odb --top-db $(TOP)/final/dvs_top.odb
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks
-signoff: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds top-views
-	signoff run signoff/dvs_tile.toml
-	signoff run signoff/dvs_top.toml
-	$(MAKE) check-floorplan check-shares check-scan check-reset check-flat check-gating
+# the project's own checks. Under make -j the tile's run goes on beside the
+# top's build; the top's run follows it, since its levels check reads the
+# tile's report. SIGNOFF_ARGS=--record writes the runs' figures to the record.
+.PHONY: signoff-tile signoff-top signoff-checks
+SIGNOFF_ARGS ?=
+signoff: signoff-tile signoff-top signoff-checks
+
+signoff-tile: $(TILE)/final/dvs_tile.gds
+	signoff run signoff/dvs_tile.toml $(SIGNOFF_ARGS)
+
+signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
+	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
+
+signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
+	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-gating

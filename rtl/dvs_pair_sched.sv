@@ -47,6 +47,13 @@ module dvs_pair_sched
   // Look one slot ahead, so that the table is read from registers only
   localparam logic [8*128-1:0] NEXT_PAIR_TABLE = PAIR_TABLE >> (8 * TILES);
 
+  // Each operand line is fetched in groups of GROUP_W bits, each group with
+  // its own copy of the line numbers, so that no select register drives more
+  // than one group's multiplexers (a single register for all 64 bits of a
+  // line missed setup on the routed tile).
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = LINE_W / GROUPS;
+
   logic control_clk;
   logic operand_clk;
   logic issue_valid;
@@ -55,10 +62,14 @@ module dvs_pair_sched
   logic [3:0] issue_j;
   logic start;
   logic [3:0] next_slot;
+  logic [7:0] next_pair;
+  logic [GROUPS-1:0][3:0] select_i;
+  logic [GROUPS-1:0][3:0] select_j;
 
   // Step through the slots
   assign start = word_write && word_number == ISSUE_WORD;
   assign next_slot = start ? 4'd0 : issue_slot + 4'd1;
+  assign next_pair = start ? PAIR_TABLE[8*tile_id +: 8] : NEXT_PAIR_TABLE[8*{issue_slot, tile_id} +: 8];
 
   // Gate the scheduler clocks
   dvs_clock_gate u_control_gate (
@@ -86,7 +97,15 @@ module dvs_pair_sched
 
   always_ff @(posedge control_clk) begin
     issue_slot <= next_slot;
-    {issue_i, issue_j} <= start ? PAIR_TABLE[8*tile_id +: 8] : NEXT_PAIR_TABLE[8*{issue_slot, tile_id} +: 8];
+    {issue_i, issue_j} <= next_pair;
+  end
+
+  // Copies of the line numbers, which synthesis must not merge
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      {select_i[g], select_j[g]} <= next_pair;
+    end
   end
 
   // Fetch the operand lines
@@ -107,8 +126,10 @@ module dvs_pair_sched
   always_ff @(posedge operand_clk) begin
     pair_i <= issue_i;
     pair_j <= issue_j;
-    line_i <= lines[issue_i];
-    line_j <= lines[issue_j];
+    for (int g = 0; g < GROUPS; g++) begin
+      line_i[GROUP_W*g +: GROUP_W] <= lines[select_i[g]][GROUP_W*g +: GROUP_W];
+      line_j[GROUP_W*g +: GROUP_W] <= lines[select_j[g]][GROUP_W*g +: GROUP_W];
+    end
   end
 
 endmodule
