@@ -61,7 +61,7 @@ $(TILE)/place/dvs_tile.odb: $(TILE)/pdn/dvs_tile.odb flow/scripts/place.tcl cons
 	  $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(@D)/place.log
 
 # Tile back end
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 TILE_KIT := $(FLOW_HOME)/platforms/asap7
 TILE_STAGE := SDC=constraints/dvs_tile.func.sdc SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) CLOCK_LAYERS=M4-M6 \
   CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8
@@ -69,6 +69,7 @@ TILE_BACK_SCRIPTS := $(TILE_SCRIPTS) flow/scripts/report_corners.tcl constraints
 
 tile-cts: $(TILE)/cts/dvs_tile.odb
 tile-route: $(TILE)/route/dvs_tile.odb
+tile-eco: $(TILE)/eco/dvs_tile.odb
 tile-final: $(TILE)/final/dvs_tile.gds
 tile-views: top-views
 
@@ -83,7 +84,11 @@ $(TILE)/route/global.odb: $(TILE)/cts/dvs_tile.odb flow/scripts/route_global.tcl
 $(TILE)/route/dvs_tile.odb: $(TILE)/route/global.odb flow/scripts/route_detail.tcl $(TILE_BACK_SCRIPTS)
 	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
 
-$(TILE)/final/dvs_tile.odb: $(TILE)/route/dvs_tile.odb flow/scripts/final.tcl $(TILE_BACK_SCRIPTS)
+$(TILE)/eco/dvs_tile.odb: $(TILE)/route/dvs_tile.odb flow/scripts/eco.tcl $(TILE_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(TILE)/final/dvs_tile.odb: $(TILE)/eco/dvs_tile.odb flow/scripts/final.tcl $(TILE_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TILE_STAGE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log

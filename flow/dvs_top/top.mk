@@ -30,7 +30,7 @@ top-place: $(TOP)/place/dvs_top.odb
 # tile at placement, writes them from the placed tile instead. The typical
 # view is for sign-off's power and drop analysis.
 TILE_VIEW_SOURCE ?= build/dvs_tile/final/dvs_tile.odb
-build/dvs_tile/views/%: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
+$(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc \
 	  CORNERS=$(if $(filter %.lib,$*),$(lastword $(subst _, ,$(basename $*))),slow) \
@@ -69,13 +69,14 @@ top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 	signoff run signoff/dvs_top.toml --early $<
 
 # Top back end
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8 $(TOP_MACROS)
 TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
 
 top-cts: $(TOP)/cts/dvs_top.odb
 top-route: $(TOP)/route/dvs_top.odb
+top-eco: $(TOP)/eco/dvs_top.odb
 top-final: $(TOP)/final/dvs_top.gds
 
 $(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl $(TOP_BACK_SCRIPTS)
@@ -89,7 +90,11 @@ $(TOP)/route/global.odb: $(TOP)/cts/dvs_top.odb flow/scripts/route_global.tcl $(
 $(TOP)/route/dvs_top.odb: $(TOP)/route/global.odb flow/scripts/route_detail.tcl $(TOP_BACK_SCRIPTS)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
 
-$(TOP)/final/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
+$(TOP)/eco/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/eco.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(TOP)/final/dvs_top.odb: $(TOP)/eco/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log

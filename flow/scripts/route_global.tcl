@@ -37,22 +37,25 @@ set unrepaired [file rootname $::env(OUTPUT)]_unrepaired.odb
 write_db $unrepaired
 lassign [worst_slacks] setup_before hold_before
 
-# Repair slew and timing on the routed estimates
+# Repair slew, then setup and hold, on the routed estimates
+# Each repair is legalized inside an incremental routing, which reroutes only
+# the nets that repair and legalization touched. A second full routing after
+# the repair left routes that missed moved pins at the top (EST-0026), with
+# estimated slews of 1.6 ns.
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 report_cell_mix setup
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+global_route -start_incremental
 detailed_placement
-
-# Route globally again after the repair, with fresh pin access
-# At the top, routing again with the pin access of the first pass left
-# routes that miss moved pins (EST-0026), and the estimates then read slews
-# of 1.6 ns and slack of -500 ps where placement estimates gave -17 ps.
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,129 @@
+# Repair on the routed database
+
+read_db $::env(INPUT)
+source flow/scripts/load.tcl
+source flow/scripts/report_corners.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set reports [file dirname $::env(OUTPUT)]
+set block [ord::get_db_block]
+
+# Time the routed database on its extraction
+# The SPEF is read after the constraints, as in the final stage.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_slacks {} {
+  set setup 1.0
+  set hold 1.0
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
+  }
+  return [list $setup $hold]
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+time_extracted $reports/eco_before.spef
+report_corners routed
+lassign [worst_slacks] setup_before hold_before
+set electrical_before [electrical_violations]
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+  [expr {1e12 * $setup_before}] [expr {1e12 * $hold_before}] $electrical_before]
+
+# Pass a clean database through unchanged
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+  puts "eco: nothing to repair"
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# Record each net's pins and each cell's master and place
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# Lock the placed cells, so that legalization moves only new and resized ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair slew, setup and hold
+# Hold buffers stay out of SLVT, whose share is capped and which gains them nothing.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off each net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+check_placement -verbose
+global_connect
+report_cell_mix eco
+
+# Route the touched nets in detail
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Keep the repair only where it made slack no worse
+time_extracted $reports/eco_after.spef
+report_corners eco
+lassign [worst_slacks] setup_after hold_after
+set electrical_after [electrical_violations]
+puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+  [expr {1e12 * $setup_after}] [expr {1e12 * $hold_after}] $electrical_after]
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay min -group_path_count 10 -format summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) < min($hold_before, 0) - 2e-12} {
+  puts "eco: the repair made slack worse, so the routed database is kept"
+  file copy -force $::env(INPUT) $::env(OUTPUT)
+} else {
+  write_db $::env(OUTPUT)
+}
