@@ -3346,7 +3346,50 @@ module dvs_tb;
       idle(100);
       expect_flags(4'b0101, "after reset in mid-traffic");
       require((ready_with_first_valid > 5) && (early_ready_ignored > 5), "ready in the first cycle and one early");
+      reset_in_held_window();
       report_and_finish();
+    endtask
+
+    // Reset in a held window with a crossing owed
+    // The pipeline enable stays low from before the reset until the first
+    // crossing after it, so only the reset opens the pipeline's clock gates.
+    task reset_in_held_window();
+      int held_index;
+      int held_bx;
+      int first;
+
+      // Leave a crossing owed in a held window
+      $display("[%0d] %s: crossing owed in a held window, reset from its phase 4", cycle, test_name);
+      to_window_start();
+      full_window(1'b0, 5);
+      held_index = crossings.size() - 1;
+      to_window_start();
+      step();
+      require((kind == WINDOW_HELD) && owed_valid && (owed_index == held_index), "crossing owed in a held window");
+      require(crossings[held_index].expected != '0, "held crossing has pairs");
+      held_bx = bx;
+
+      // Reset from phase 4, which loses the held crossing
+      idle(3);
+      apply_reset(4);
+      require(crossings[held_index].lost && (crossings[held_index].pair_cycle < 0), "held crossing lost to the reset");
+
+      // Bring the block up again on the reset cut values
+      begin_config_orbit();
+      setup_top(40, 46);
+
+      // Send crossings and read the first one back
+      $display("[%0d] %s: first crossings after the reset in the held window of bx %0d", cycle, test_name, held_bx);
+      first = crossings.size();
+      full_window(1'b1, 5);
+      full_window(1'b0, 5);
+      full_window(1'b0, 5);
+      require(crossings[first].expected != '0, "first crossing after the reset has pairs");
+      accept_burst(1, 0);
+      drain();
+      expect_flags(4'b0000, "after reset in a held window");
+      $display("[%0d] %s: %0d crossings after the reset in the held window, first one out in cycle %0d", cycle,
+               test_name, crossings.size() - first, crossings[first].pair_cycle);
     endtask
 
     task test_l1a();
