@@ -24,15 +24,22 @@ foreach line [split $constraints \n] {
 }
 close $file
 
-# Time the built tree on the extracted wires, or the placed tile on estimates
-# The routed tile's SPEF lies beside its database. The placed tile has no
-# tree, and its views serve only the top's early runs.
+# Time the built tree on the extracted wires, or on estimates before routing
+# The routed tile's SPEF lies beside its database. A tile from the clock tree
+# stage gives views for a trial top, and the placed tile, which has no tree,
+# gives views for the top's early runs only.
 set spef [file rootname $::env(INPUT)].spef
+set tree_buffers [llength [get_cells -quiet clkbuf_*]]
 if {[file exists $spef]} {
   set ::clock_tree_built 1
   read_sdc $copy
   read_spef $spef
   puts "views: built tree with extracted parasitics from $spef"
+} elseif {$tree_buffers > 0} {
+  set ::clock_tree_built 1
+  read_sdc $copy
+  estimate_parasitics -placement
+  puts "views: built tree of $tree_buffers buffers with placement estimates"
 } else {
   set ::clock_tree_built 0
   read_sdc $copy

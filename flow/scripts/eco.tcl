@@ -40,6 +40,7 @@ lassign [worst_slacks] setup_before hold_before
 set electrical_before [electrical_violations]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup_before}] [expr {1e12 * $hold_before}] $electrical_before]
+report_check_types -max_slew -max_capacitance -violators
 
 # Pass a clean database through unchanged
 if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
@@ -81,33 +82,43 @@ set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-detailed_placement
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
-# Take the wires off each net whose pins changed or moved
+# Count the nets whose pins changed or moved
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr touched
   }
 }
-puts "eco: $touched nets rerouted"
+puts "eco: $touched nets changed"
 global_route -end_incremental
 check_placement -verbose
 global_connect
 report_cell_mix eco
 
-# Route the touched nets in detail
+# Route every signal net again in detail along its guides
+# With the other nets' wires kept, this router routed every net a second time
+# over its old wires (306,223 violations in the first pass on the tile), so
+# all signal wires are taken off and only the guides are kept.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 
@@ -121,7 +132,8 @@ puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew and c
 report_checks -path_delay max -group_path_count 10 -format summary
 report_checks -path_delay min -group_path_count 10 -format summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-if {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) < min($hold_before, 0) - 2e-12} {
+if {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) < min($hold_before, 0) - 2e-12 ||
+    $electrical_after > $electrical_before} {
   puts "eco: the repair made slack worse, so the routed database is kept"
   file copy -force $::env(INPUT) $::env(OUTPUT)
 } else {

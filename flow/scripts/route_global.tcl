@@ -17,8 +17,15 @@ set_global_routing_layer_adjustment M4-M6 0.2
 
 # Route globally
 # The router stops on overflow, which leaves detailed routing unstarted.
+# A stage may add router options (GLOBAL_ROUTE_ARGS) and widen the
+# legalizer's search (DPL_MAX_DISPLACEMENT, in sites and rows).
+set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
+set placement_args {}
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  set placement_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args
 estimate_parasitics -global_routing
 report_corners global
 
@@ -44,8 +51,8 @@ lassign [worst_slacks] setup_before hold_before
 # estimated slews of 1.6 ns.
 repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+detailed_placement {*}$placement_args
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$route_args
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 report_cell_mix setup
@@ -54,8 +61,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+detailed_placement {*}$placement_args
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt {*}$route_args
 check_placement -verbose
 global_connect
 
