@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold
 # Hold buffers stay out of SLVT, whose share is capped and which gains them nothing.
 global_route -start_incremental
-repair_design
+repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 repair_timing -setup -repair_tns 100 -setup_margin 0
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -17,9 +17,11 @@ set_global_routing_layer_adjustment M4-M6 0.2
 
 # Route globally
 # The router stops on overflow, which leaves detailed routing unstarted.
-# A stage may add router options (GLOBAL_ROUTE_ARGS) and widen the
-# legalizer's search (DPL_MAX_DISPLACEMENT, in sites and rows).
+# A stage may add router and slew repair options (GLOBAL_ROUTE_ARGS,
+# REPAIR_DESIGN_ARGS) and widen the legalizer's search (DPL_MAX_DISPLACEMENT,
+# in um).
 set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
+set repair_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 set placement_args {}
 if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
   set placement_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
@@ -49,7 +51,7 @@ lassign [worst_slacks] setup_before hold_before
 # the nets that repair and legalization touched. A second full routing after
 # the repair left routes that missed moved pins at the top (EST-0026), with
 # estimated slews of 1.6 ns.
-repair_design
+repair_design {*}$repair_args
 global_route -start_incremental
 detailed_placement {*}$placement_args
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$route_args
