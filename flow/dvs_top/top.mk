@@ -71,13 +71,13 @@ top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 # Top back end
 .PHONY: top-cts top-route top-eco top-final
 # Long spine nets are routed on the upper layers, whose resistance is lower
-# (a 90 um net on the lower ones took 600 ps). Slew repair splits no wire
-# for length alone, because a buffer at the middle of a net that crosses a
-# tile lands 36 um from the nearest row, beyond the legalizer's reach inside
-# repair_design (DPL-0036). The legalizer after the repairs searches 65 um.
+# (a 90 um net on the lower ones took 600 ps). The repair at global route is
+# skipped and left to the repair after detailed routing, because its buffers
+# follow the global routes, and one on a spine net that the router took over
+# a tile lay 74 um from its row and could not be legalized (DPL-0036).
 TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8 $(TOP_MACROS) \
-  DPL_MAX_DISPLACEMENT="65 40" GLOBAL_ROUTE_ARGS=-resistance_aware REPAIR_DESIGN_ARGS="-max_wire_length 1000"
+  GLOBAL_ROUTE_ARGS=-resistance_aware SKIP_GLOBAL_REPAIR=1 DPL_MAX_DISPLACEMENT="65 40"
 TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
 
 top-cts: $(TOP)/cts/dvs_top.odb

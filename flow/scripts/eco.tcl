@@ -103,7 +103,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets changed"
-global_route -end_incremental
+global_route -end_incremental {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
 check_placement -verbose
 global_connect
 report_cell_mix eco

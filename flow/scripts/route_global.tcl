@@ -46,6 +46,15 @@ set unrepaired [file rootname $::env(OUTPUT)]_unrepaired.odb
 write_db $unrepaired
 lassign [worst_slacks] setup_before hold_before
 
+# Leave the repair to the stage after detailed routing where the stage asks
+if {[info exists ::env(SKIP_GLOBAL_REPAIR)] && $::env(SKIP_GLOBAL_REPAIR)} {
+  puts "global: repair skipped"
+  write_guides [file rootname $::env(OUTPUT)].guide
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  file copy -force $unrepaired $::env(OUTPUT)
+  exit
+}
+
 # Repair slew, then setup and hold, on the routed estimates
 # Each repair is legalized inside an incremental routing, which reroutes only
 # the nets that repair and legalization touched. A second full routing after
