@@ -146,6 +146,9 @@ foreach gate $sram_gates {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Upsize the clock drivers that slew most
+source flow/dvs_top/clock_slew.tcl
+repair_clock_slew 55 2
 detailed_placement
 estimate_parasitics -placement
 

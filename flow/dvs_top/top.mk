@@ -85,7 +85,7 @@ top-route: $(TOP)/route/dvs_top.odb
 top-eco: $(TOP)/eco/dvs_top.odb
 top-final: $(TOP)/final/dvs_top.gds
 
-$(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl $(TOP_BACK_SCRIPTS)
+$(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl flow/dvs_top/clock_slew.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/dvs_top/cts.tcl 2>&1 | tee $(@D)/cts.log
 

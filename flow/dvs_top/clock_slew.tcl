@@ -1,0 +1,72 @@
+# Upsize clock drivers whose sinks slew
+
+# Each clock buffer or clock gate whose output reaches a clock pin with more
+# than CLOCK_SLEW_TARGET ps of slew at the slow corner takes the next drive in
+# its ladder. The SRAM gates and the leaves that they hang on carry large
+# pin loads, and the tree builder sizes neither for them.
+proc clock_slew_ladder {master} {
+  set ladders {
+    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+     ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+  }
+  foreach ladder $ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+proc worst_clock_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc drives_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repair_clock_slew {target rounds} {
+  set db [ord::get_db]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach driver [[ord::get_db_block] getInsts] {
+      if {[clock_slew_ladder [[$driver getMaster] getName]] eq "" &&
+          ![string match {BUFx24_*} [[$driver getMaster] getName]] &&
+          ![string match {ICGx8DC_*} [[$driver getMaster] getName]]} continue
+      set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+      set net [[$driver findITerm $output] getNet]
+      if {$net eq "NULL" || ![drives_clock_pin $net]} continue
+      set slew [worst_clock_sink_slew $net]
+      if {$slew <= $target} continue
+      set next [clock_slew_ladder [[$driver getMaster] getName]]
+      if {$next eq ""} {
+        puts [format "clock slew: %s drives %.1f ps and has no larger size" [$driver getName] $slew]
+        continue
+      }
+      puts [format "clock slew: %s %s to %s, %.1f ps at its sinks" [$driver getName] \
+        [[$driver getMaster] getName] $next $slew]
+      $driver swapMaster [$db findMaster $next]
+      incr upsized
+    }
+    puts "clock slew: round $round upsized $upsized drivers"
+    if {$upsized == 0} break
+  }
+}
