@@ -159,6 +159,34 @@ report_cell_mix tree
 report_corners tree
 report_clock_latency -digits 1 > $reports/tree_latency.txt
 
+# Clock the spine and sequencer registers later
+# Near the tree's root at the spine's centre, they were clocked 125 to 129 ps
+# ahead of the mean register, which left the candidate inputs' paths into the
+# sequencer 21 ps short. A buffer between each of their leaf nets and them
+# delays them, since the paths out to the tiles had 188 ps to spare.
+set spine_loads [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match {u_spine.*} $name] && ![string match {u_sequencer.*} $name]} {
+    continue
+  }
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend spine_loads [[$clock_term getNet] getName] "$name/CLK"
+}
+set index 0
+dict for {net pins} $spine_loads {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pins] \
+    -buffer_name spine_clock_delay_$index -net_name spine_clock_$index
+  puts "cts: [llength $pins] clock pins of $net moved behind spine_clock_delay_$index"
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+report_corners spine
+
 # Repair setup
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 report_cell_mix setup
