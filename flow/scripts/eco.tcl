@@ -74,9 +74,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold
+# Slew and capacitance are repaired with 10% margin, because the nets that
+# the router lays again come out a little different: on the tile, 9 pins
+# over the limit by up to 1.6 ps became 27 after the second routing.
 # Hold buffers stay out of SLVT, whose share is capped and which gains them nothing.
 global_route -start_incremental
-repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+repair_design -slew_margin 10 -cap_margin 10 {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 repair_timing -setup -repair_tns 100 -setup_margin 0
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
