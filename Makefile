@@ -170,6 +170,12 @@ check-reset:
 check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	FLAT_STA_OUT=build/checks/flat tclsh tools/flat_sta_run.tcl
 
+# Well taps of both final layouts, through the tiles' own layouts at the top
+.PHONY: check-wells
+check-wells: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
+	$(PYTHON_EXE) tools/well_taps.py $(TILE)/final/dvs_tile.gds
+	$(PYTHON_EXE) tools/well_taps.py $(TOP)/final/dvs_top.gds
+
 # Flop cycles gated off on the sustained workload
 check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	python3 tools/gated_cycles.py --tile-db $(TILE)/final/dvs_tile.odb --top-db $(TOP)/final/dvs_top.odb
@@ -189,4 +195,4 @@ signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
 
 signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
-	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-gating
+	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-gating check-wells
