@@ -49,6 +49,61 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   exit
 }
 
+# Swap the drivers of slewing nets to SLVT
+# The SLVT twin of a cell has the same footprint and pins, so the wires stay
+# as they are and no routing follows. Where this clears every violation and
+# slack holds, the stage ends here.
+proc slewing_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+if {$setup_before >= 0 && $hold_before >= 0} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach name [slewing_drivers $reports/eco_slew_before.rpt] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    puts "eco: $name $master to $twin"
+    $inst swapMaster $twin_master
+    incr swapped
+  }
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $reports/eco_before.spef
+  }
+  lassign [worst_slacks] setup_swapped hold_swapped
+  set electrical_swapped [electrical_violations]
+  puts [format "eco: %d drivers swapped to SLVT, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+    $swapped [expr {1e12 * $setup_swapped}] [expr {1e12 * $hold_swapped}] $electrical_swapped]
+  if {$swapped > 0 && $setup_swapped >= 0 && $hold_swapped >= 0 && $electrical_swapped == 0} {
+    report_corners swapped
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    write_db $::env(OUTPUT)
+    exit
+  }
+}
+
 # Record each net's pins and each cell's master and place
 proc net_signature {net} {
   set pins {}
