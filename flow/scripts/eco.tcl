@@ -45,7 +45,7 @@ report_check_types -max_slew -max_capacitance -violators
 # Pass a clean database through unchanged
 if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   puts "eco: nothing to repair"
-  write_db $::env(OUTPUT)
+  file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
@@ -75,6 +75,7 @@ proc slewing_drivers {report} {
 if {$setup_before >= 0 && $hold_before >= 0} {
   set db [ord::get_db]
   set swapped 0
+  set swaps {}
   foreach name [slewing_drivers $reports/eco_slew_before.rpt] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -87,6 +88,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     if {$twin_master eq "NULL"} continue
     puts "eco: $name $master to $twin"
     $inst swapMaster $twin_master
+    lappend swaps [list swap [$inst getName] $twin]
     incr swapped
   }
   foreach corner [sta::scenes] {
@@ -99,7 +101,14 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   if {$swapped > 0 && $setup_swapped >= 0 && $hold_swapped >= 0 && $electrical_swapped == 0} {
     report_corners swapped
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    write_db $::env(OUTPUT)
+
+    # Apply the swaps to the routed database in a session of its own
+    # Extraction drops the router's patch wires from the database in memory,
+    # so a database written after it lacks wires that the GDS then misses.
+    set file [open $reports/eco_swaps.tcl w]
+    puts $file [join $swaps \n]
+    close $file
+    exec env SWAPS=$reports/eco_swaps.tcl openroad -no_init -no_splash -exit flow/scripts/eco_swap.tcl >@ stdout 2>@ stderr
     exit
   }
 }
@@ -179,6 +188,8 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
+set rerouted [file rootname $::env(OUTPUT)]_rerouted.odb
+write_db $rerouted
 
 # Keep the repair only where it made slack no worse
 time_extracted $reports/eco_after.spef
@@ -195,5 +206,5 @@ if {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) 
   puts "eco: the repair made slack worse, so the routed database is kept"
   file copy -force $::env(INPUT) $::env(OUTPUT)
 } else {
-  write_db $::env(OUTPUT)
+  file copy -force $rerouted $::env(OUTPUT)
 }
