@@ -544,6 +544,19 @@ The die adds a 1.08 um margin on each side of the core. After freeze an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message.
 
+The floorplan derives the outline from the netlist by the rule above, so an
+RTL change after freeze moves it. The pair scheduler's copies of the line
+numbers (commit ``b176916``, for the select fanout that missed setup by
+59.9 ps on the routed tile) give a netlist of 33,941 cells and 4,525.9 um2
+after scan, and the outline that the tile is now built with:
+
+==========  ====================  ==========
+Outline     Size (um)             Area (um2)
+==========  ====================  ==========
+core        104.922 x 69.930      7,337.2
+die         107.082 x 72.090      7,719.5
+==========  ====================  ==========
+
 IR drop
 ^^^^^^^
 

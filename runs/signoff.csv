@@ -3,18 +3,18 @@ dvs_tile,bench_crossings_per_window,1
 dvs_tile,bench_latency_cycles,49
 dvs_tile,bench_workload_end_ns,91186.7
 dvs_tile,bench_workload_start_ns,86648
-dvs_tile,cell_area_um2,4916.14
-dvs_tile,core_area_um2,7450.93
-dvs_tile,die_area_um2,7836.2
+dvs_tile,cell_area_um2,4859
+dvs_tile,core_area_um2,7337.2
+dvs_tile,die_area_um2,7719.54
 dvs_tile,excepted_endpoints,0
 dvs_tile,exceptions,2
-dvs_tile,hold_slack_ns,-0.000307
+dvs_tile,hold_slack_ns,0.003426
 dvs_tile,period_ns,0.891
-dvs_tile,power_mw,8.36616
-dvs_tile,setup_slack_ns,-0.059869
-dvs_tile,synth_cells,34503
-dvs_tile,timed_endpoints,15966
-dvs_tile,wire_length_um,127924
+dvs_tile,power_mw,8.43895
+dvs_tile,setup_slack_ns,0.017272
+dvs_tile,synth_cells,33941
+dvs_tile,timed_endpoints,16190
+dvs_tile,wire_length_um,128285
 dvs_top,bench_crossings_per_window,1
 dvs_top,bench_latency_cycles,49
 dvs_top,bench_workload_end_ns,91186.7
