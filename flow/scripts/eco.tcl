@@ -129,11 +129,11 @@ foreach net [$block getNets] {
 }
 
 # Lock the placed cells, so that legalization moves only new and resized ones
-set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -149,12 +149,21 @@ set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized resized cells free to move"
 if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 } else {
   detailed_placement
 }
-foreach inst $locked {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
