@@ -54,6 +54,13 @@ module dvs_pair_sched
   localparam int GROUPS = 8;
   localparam int GROUP_W = LINE_W / GROUPS;
 
+  // Take one group of a line
+  // A helper keeps the select and the part-select in separate expressions,
+  // which Icarus needs.
+  function automatic logic [GROUP_W-1:0] line_group(input logic [LINE_W-1:0] line, input int group);
+    return line[GROUP_W*group +: GROUP_W];
+  endfunction
+
   logic control_clk;
   logic operand_clk;
   logic issue_valid;
@@ -127,8 +134,8 @@ module dvs_pair_sched
     pair_i <= issue_i;
     pair_j <= issue_j;
     for (int g = 0; g < GROUPS; g++) begin
-      line_i[GROUP_W*g +: GROUP_W] <= lines[select_i[g]][GROUP_W*g +: GROUP_W];
-      line_j[GROUP_W*g +: GROUP_W] <= lines[select_j[g]][GROUP_W*g +: GROUP_W];
+      line_i[GROUP_W*g +: GROUP_W] <= line_group(lines[select_i[g]], g);
+      line_j[GROUP_W*g +: GROUP_W] <= line_group(lines[select_j[g]], g);
     end
   end
 
