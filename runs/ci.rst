@@ -41,3 +41,15 @@ the placed tile, as the Makefile's ``test`` target sets.
 
 A last run from a fresh clone of ``40edca3``, with the machine otherwise idle,
 passed in 991 s (17 min) with the same checks and results.
+
+Second full pass
+----------------
+
+``.ci/run`` was run from a fresh clone of commit ``abd032e`` (the pair
+scheduler's group function), with an empty HOME, under ``nice`` while the
+top's repair stage and the tile's sign-off run shared the cores (load 27 to
+30 on 15 cores). It passed in 1,063 s (18 min): lock N/A, design, bench
+(14 of 14), coverage and mutants at both levels, the early runs of both
+levels and the tile's floorplan check. Two earlier starts did not count. The one on ``d0abad1`` lost its tile
+function run to a stop aimed at another sign-off run of the tile, and the
+one on ``1d232b4`` was stopped so that CI would test the later RTL text.

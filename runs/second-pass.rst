@@ -65,7 +65,9 @@ Tile sign-off
 -------------
 
 ``signoff run signoff/dvs_tile.toml --record`` on the final tile ended
-**SIGNOFF PASS** in 12.5 minutes (``build/signoff/dvs_tile``): 26 checks
+**SIGNOFF PASS** (``build/signoff/dvs_tile``), in 12.5 minutes and again in
+20 minutes on the RTL text that takes each line group through a function
+(the equivalence check holds the routed netlist to that text): 26 checks
 passed and the rest had nothing to judge (frozen, macros, antenna, rebuilt,
 levels, goals, faults, record). Its figures are in ``runs/signoff.csv``.
 
@@ -85,9 +87,10 @@ DRC                         0 violations (33,015 stock markers)
 coverage, mutants           100% lines and branches; 29 of 30, 19 of 20
 ==========================  ====================================
 
-Two earlier runs on this pass's tile were stopped and are not recorded. The
-first read a pending row for slack under which nothing failed any more. The
-second failed LVS on four M2 wires that the database held and the GDS did
+Three earlier runs on this pass's tile were stopped and are not recorded.
+The first ran before the SLVT swap and showed the 9 slew pins. The second
+read a pending row for slack under which nothing failed any more. The third
+failed LVS on four M2 wires that the database held and the GDS did
 not: the repair stage had written its database after an extraction, which
 drops the router's patch wires in memory. The stage now applies its swaps
 in a session of its own.
