@@ -84,7 +84,7 @@ $(TILE)/route/global.odb: $(TILE)/cts/dvs_tile.odb flow/scripts/route_global.tcl
 $(TILE)/route/dvs_tile.odb: $(TILE)/route/global.odb flow/scripts/route_detail.tcl $(TILE_BACK_SCRIPTS)
 	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
 
-$(TILE)/eco/dvs_tile.odb: $(TILE)/route/dvs_tile.odb flow/scripts/eco.tcl flow/scripts/eco_swap.tcl $(TILE_BACK_SCRIPTS)
+$(TILE)/eco/dvs_tile.odb: $(TILE)/route/dvs_tile.odb flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_judge.tcl $(TILE_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
 

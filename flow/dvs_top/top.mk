@@ -96,7 +96,7 @@ $(TOP)/route/global.odb: $(TOP)/cts/dvs_top.odb flow/scripts/route_global.tcl $(
 $(TOP)/route/dvs_top.odb: $(TOP)/route/global.odb flow/scripts/route_detail.tcl $(TOP_BACK_SCRIPTS)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(@D)/route.log
 
-$(TOP)/eco/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/eco.tcl flow/scripts/eco_swap.tcl $(TOP_BACK_SCRIPTS)
+$(TOP)/eco/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_judge.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
 
