@@ -25,4 +25,12 @@ top, clock tree             cts          +7.2        0      +6.8 fast   -       
 top, global route           groute       -49.9       -750   -60.4 fast  0          -           -           top-backend
 top, extracted              final        -39.8       -222   -44.9 fast  -          0           -           top-backend
 flat, both levels           final        -60.0       -9234  -45.2 fast  -          -           -           pending list
+tile, second pass           cts          +9.4        0      +6.6 fast   -          -           -           second-pass
+tile, second pass           groute       +5.0        0      +8.0 fast   0          -           -           second-pass
+tile, second pass           final        +17.3       0      +3.4 fast   -          0           4,859       second-pass
+top, second pass            cts          +4.6        0      +6.0 fast   -          -           -           second-pass
+top, second pass            groute       -38.9       -187   -8.2 fast   0          -           -           second-pass
+top, second pass, routed    eco          -32.0       -      -23.0 fast  -          0           -           second-pass
+top, second pass            final        -25.6       -78    +0.1 fast   -          0           -           second-pass
+flat, second pass           final        -26.2       -113   -2.1 fast   -          -           -           second-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================
