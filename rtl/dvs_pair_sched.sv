@@ -55,8 +55,7 @@ module dvs_pair_sched
   localparam int GROUP_W = LINE_W / GROUPS;
 
   // Take one group of a line
-  // A helper keeps the select and the part-select in separate expressions,
-  // which Icarus needs.
+  // Icarus needs the select and the part-select in separate expressions.
   function automatic logic [GROUP_W-1:0] line_group(input logic [LINE_W-1:0] line, input int group);
     return line[GROUP_W*group +: GROUP_W];
   endfunction
