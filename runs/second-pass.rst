@@ -106,7 +106,7 @@ Liberty views unchanged as well), so the macros check holds the two alike.
 Stage               Run time, threads        Result
 ==================  =======================  ==========================================
 synthesis           3 min                    19,704 cells
-placement           3 min, 4                 20,589 cells, setup met with ideal clocks
+placement           3 min, 4                 20,589 cells, setup -48.7 (ideal clocks)
 clock tree          2 min, 4                 setup +4.6, hold +10.3, +6.0 at FF;
                                              3,825 hold buffers
 global route        10.5 min, 4              resistance-aware, no overflow;
