@@ -39,7 +39,7 @@ placement          7 min, 12                setup +2.9 (ideal clock)
 clock tree         2 min, 12                setup +9.4, hold +19.7, +6.6 at FF
 global route       11 min, 12               setup -35.3 before the repair, +5.0 after;
                                             hold +8.0 at FF; no overflow
-detailed route     49 min, 12               0 violations after 5 passes (router
+detailed route     49 min, 12               0 violations after 7 passes (router
                                             45 min), 128,284 um, 331,872 vias
 repair             3 min, 3                 one driver to SLVT, no routing
 fill, extraction   1 min                    setup +17.3, hold +3.4 at FF
