@@ -53,3 +53,7 @@ top's repair stage and the tile's sign-off run shared the cores (load 27 to
 levels and the tile's floorplan check. Two earlier starts did not count. The one on ``d0abad1`` lost its tile
 function run to a stop aimed at another sign-off run of the tile, and the
 one on ``1d232b4`` was stopped so that CI would test the later RTL text.
+
+``.ci/run`` was run once more from a fresh clone of commit ``b98e42b``, the
+recorded second pass, with an empty HOME and the machine otherwise idle. It
+passed in 526 s (9 min) with the same checks passing.
