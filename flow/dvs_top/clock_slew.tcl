@@ -70,3 +70,55 @@ proc repair_clock_slew {target rounds} {
     if {$upsized == 0} break
   }
 }
+
+# Buffer the flops that hang far from their clock driver
+# The tree builder's long-wire repair leaves a few flops on the wire buffers
+# of the root: after the second full pass u_ingress.cfg_fault hung 117 um
+# from its driver, and its clock pin slewed 87.6 ps at the typical corner
+# against the specification's 60 ps. Each flop whose clock pin lies more than
+# DISTANCE um (Manhattan) from its net's driver gets a buffer of its own,
+# placed at the flop.
+proc buffer_far_clock_sinks {distance buffer_cell} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set far {}
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $net $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+    }
+  }
+  # The parasitics must follow the swaps above before buffers go in (EST-0104)
+  estimate_parasitics -placement
+  set index 0
+  foreach entry $far {
+    lassign $entry net iterm x y length
+    set pin "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name far_clock_buffer_$index -net_name far_clock_$index
+    puts [format "clock slew: %s was %.1f um from its driver on %s, now behind far_clock_buffer_%d" $pin \
+      [ord::dbu_to_microns $length] [$net getName] $index]
+    incr index
+  }
+  puts "clock slew: $index far clock pins buffered"
+}

@@ -149,6 +149,7 @@ foreach gate $sram_gates {
 # Upsize the clock drivers that slew most
 source flow/dvs_top/clock_slew.tcl
 repair_clock_slew 55 2
+buffer_far_clock_sinks 60 BUFx4_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 
@@ -186,6 +187,11 @@ dict for {net pins} $spine_loads {
 detailed_placement
 estimate_parasitics -placement
 report_corners spine
+
+# Clock the early port registers later, up to two buffers each
+source flow/dvs_top/port_balance.tcl
+balance_port_registers 20 2 BUFx4_ASAP7_75t_L
+report_corners ports
 
 # Repair setup
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)

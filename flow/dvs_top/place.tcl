@@ -179,6 +179,10 @@ set_max_fanout 24 [current_design]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# Buffer the operand bus nets that repair left unbuffered
+source flow/dvs_top/operand_bus.tcl
+buffer_operand_bus [ord::dbu_to_microns $spine_mid] BUFx6f_ASAP7_75t_L
+
 # Legalize
 detailed_placement
 optimize_mirroring

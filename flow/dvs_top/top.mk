@@ -56,7 +56,7 @@ $(TOP)/pdn/dvs_top.odb: $(TOP)/scan/dvs_top.odb flow/dvs_top/pdn.tcl $(TOP_SCRIP
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_MACROS) $(OPENROAD) flow/dvs_top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/dvs_top/spine_paths.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
+$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/dvs_top/spine_paths.tcl flow/dvs_top/operand_bus.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_top.func.sdc CORNERS="slow fast" $(TOP_MACROS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/dvs_top/place.tcl 2>&1 | tee $(@D)/place.log
@@ -76,8 +76,9 @@ top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 # follow the global routes, and one on a spine net that the router took over
 # a tile lay 74 um from its row and could not be legalized (DPL-0036).
 TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
-  CORNERS="slow fast" SETUP_MARGIN=5 HOLD_MARGIN=8 $(TOP_MACROS) \
-  GLOBAL_ROUTE_ARGS=-resistance_aware SKIP_GLOBAL_REPAIR=1 DPL_MAX_DISPLACEMENT="65 40"
+  CORNERS="slow fast" SETUP_MARGIN=15 HOLD_MARGIN=12 $(TOP_MACROS) \
+  GLOBAL_ROUTE_ARGS=-resistance_aware SKIP_GLOBAL_REPAIR=1 DPL_MAX_DISPLACEMENT="65 40" \
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20
 TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
 
 top-cts: $(TOP)/cts/dvs_top.odb
@@ -85,7 +86,7 @@ top-route: $(TOP)/route/dvs_top.odb
 top-eco: $(TOP)/eco/dvs_top.odb
 top-final: $(TOP)/final/dvs_top.gds
 
-$(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl flow/dvs_top/clock_slew.tcl $(TOP_BACK_SCRIPTS)
+$(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl flow/dvs_top/clock_slew.tcl flow/dvs_top/port_balance.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/dvs_top/cts.tcl 2>&1 | tee $(@D)/cts.log
 

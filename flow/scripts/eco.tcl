@@ -139,13 +139,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold
-# Slew and capacitance are repaired with 10% margin, because the nets that
-# the router lays again come out a little different: on the tile, 9 pins
-# over the limit by up to 1.6 ps became 27 after the second routing.
+# Slew and capacitance are repaired with ECO_SLEW_MARGIN percent of margin
+# (10 unless set), because the nets that the router lays again come out a
+# little different: on the tile, 9 pins over the limit by up to 1.6 ps
+# became 27 after the second routing, and on the top 120 became 36, up to
+# 40 ps over. Setup is repaired with ECO_SETUP_MARGIN ps (0 unless set): on
+# the top, sign-off's extraction read the worst path 19 ps slower than the
+# flow's own.
 # Hold buffers stay out of SLVT, whose share is capped and which gains them nothing.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL

@@ -1,0 +1,138 @@
+# Clock the early port registers later
+
+# The ports' budgets count from the mean clock arrival at the registers on
+# port paths, and the specification holds each such register within 5% of the
+# period (44.55 ps) of that mean. The tree builder leaves some of them well
+# ahead of it: after the second full pass, u_sorter.pair_valid was clocked
+# 77 ps before the mean of 419 port registers at the slow corner, and the
+# sequencer's registers behind the candidate inputs about 55 ps before it.
+# Each flop that is more than PORT_BALANCE_EARLY ps ahead of the mean goes
+# behind a buffer of its own leaf net, once a round.
+
+# Flops and macros reached from a port through combinational cells alone
+# scan_en is left out: its case analysis holds it in both modes.
+proc port_is_sequential {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master] ||
+                [[$inst getMaster] isBlock]}]
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk scan_en} || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set frontier [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 40 && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          # Forward from an input along loads, backward from an output along drivers
+          if {$output != [$iterm isOutputSignal]} {
+            continue
+          }
+          if {[port_is_sequential $inst]} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+              continue
+            }
+            if {$output == [$other isOutputSignal]} {
+              continue
+            }
+            if {![dict exists $seen [$other_net getName]]} {
+              dict set seen [$other_net getName] 1
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_arrival {inst_name} {
+  set pin [get_pins -quiet "[string map {\\ {}} $inst_name]/CLK"]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet "[string map {\\ {}} $inst_name]/clk"]
+  }
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    return ""
+  }
+  return $arrival
+}
+
+proc balance_port_registers {early rounds buffer_cell} {
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  puts "port balance: [llength $registers] port registers"
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    set arrivals [dict create]
+    foreach name $registers {
+      # A macro's pin arrival leaves out its own insertion delay
+      if {[[[$block findInst $name] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [clock_arrival $name]
+      if {$arrival eq ""} {
+        continue
+      }
+      dict set arrivals $name $arrival
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      error "port balance: no clock arrival at any port register"
+    }
+    set mean [expr {$sum / $count}]
+    set spread_low [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set spread_high [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "port balance: round %d, %d flops, mean %.1f ps, %.1f to %.1f ps" $round $count \
+      $mean $spread_low $spread_high]
+    # Group the early flops by their clock net
+    set groups [dict create]
+    dict for {name arrival} $arrivals {
+      set inst [$block findInst $name]
+      if {$arrival >= $mean - $early} {
+        continue
+      }
+      set clock_term [$inst findITerm CLK]
+      dict lappend groups [[$clock_term getNet] getName] "[string map {\\ {}} $name]/CLK"
+      puts [format "port balance: %s at %.1f ps, %.1f ps early" $name $arrival [expr {$mean - $arrival}]]
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net pins} $groups {
+      set index [incr ::port_balance_index]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins [get_pins $pins] \
+        -buffer_name port_clock_delay_$index -net_name port_clock_$index
+    }
+    puts "port balance: round $round, [dict size $groups] buffers inserted"
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+set ::port_balance_index 0
