@@ -188,9 +188,9 @@ detailed_placement
 estimate_parasitics -placement
 report_corners spine
 
-# Clock the early port registers later, up to two buffers each
+# Clock the early port registers later and the late ones earlier, three rounds
 source flow/dvs_top/port_balance.tcl
-balance_port_registers 20 2 BUFx4_ASAP7_75t_L
+balance_port_registers 20 3 BUFx4_ASAP7_75t_L
 report_corners ports
 
 # Repair setup

@@ -195,65 +195,37 @@ set east_y0 [expr {$spine_mid - 20}]
 set east_y1 [expr {$spine_mid + 20}]
 set_io_pin_constraint -pin_names $pair_pins -region right:$east_y0-$east_y1
 
-# Place each tile's scan chains on the south edge under its column, on M7
+# Place each tile's scan chains on the south edge under a channel
 # From the east head the far tiles' scan inputs were 450 um away and missed
-# setup in func, where the tile's view keeps their setup check. On M4 and M5
-# pins, the router took the scan inputs 180 to 230 um along the die edge and
-# up the channels on M2 to M4, and the ports' drivers slewed 489 ps at the
-# port buffers in the spine. An M7 pin lets each net climb straight over the
-# lower tile, where the tile leaves M7 free. The pins sit under the tile's
-# own scan pins, on every fourth M7 track between the top grid's M7 straps
-# (pdn.tcl: VSS 0.728 to 1.272 um and VDD 1.752 to 2.296 um from the core's
-# edge, every 5.4 um), 0.2 um clear of them.
+# setup in func, where the tile's view keeps their setup check. Under the
+# tiles, the global router did not take the nets straight over the lower
+# tile on M7, whose two-dimensional capacity there is small: on M4 and M5
+# pins, and on M7 pins as well, it ran them along the die edge and up the
+# channels on M2 to M4, 180 to 230 um, and the port buffers' inputs slewed
+# up to 489 ps. The pins of each column's two tiles therefore sit at the foot
+# of the nearest channel between tiles (the last two columns share the
+# third), and their nets climb that channel to the spine.
 set top_chains 4
 set tile_chains 4
-set m7_pitch 0.064
-set m7_offset 0.016
-set strap_period 5.4
-set window_x0 [expr {2.296 + 0.2}]
-set window_x1 [expr {0.728 + $strap_period - 0.2}]
-proc m7_slots {core_x0 centre count period window_x0 window_x1 pitch offset} {
-  # Every fourth track inside the free windows, nearest the centre first
-  set slots {}
-  set first [expr {int(floor(($centre - 40.0 - $core_x0) / $period))}]
-  for {set period_index $first} {$period_index < $first + int(80.0 / $period) + 2} {incr period_index} {
-    set base [expr {$core_x0 + $period_index * $period}]
-    set track [expr {int(ceil(($base + $window_x0 - $offset) / $pitch))}]
-    while {[set x [expr {$offset + $track * $pitch}]] <= $base + $window_x1} {
-      lappend slots [list [expr {abs($x - $centre)}] $x]
-      incr track 4
-    }
-  }
-  set chosen {}
-  foreach slot [lrange [lsort -real -index 0 $slots] 0 [expr {$count - 1}]] {
-    lappend chosen [lindex $slot 1]
-  }
-  return [lsort -real $chosen]
-}
-set tile_master [[ord::get_db] findMaster dvs_tile]
-set tile_scan_x [ord::dbu_to_microns [[[$tile_master findMTerm "scan_in\[0\]"] getBBox] xMin]]
-for {set column 0} {$column < 4} {incr column} {
+foreach {column channel} {0 0 1 1 2 2 3 2} {
   set scan_pins {}
   foreach tile [list $column [expr {$column + 4}]] {
     for {set chain 0} {$chain < $tile_chains} {incr chain} {
       set bit [expr {$top_chains + $tile_chains * $tile + $chain}]
-      lappend scan_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+      lappend scan_pins {*}[get_ports "scan_in\[$bit\]"] {*}[get_ports "scan_out\[$bit\]"]
     }
   }
-  set centre [expr {$tile_x0 + $column * $tile_pitch + $tile_scan_x}]
-  set slots [m7_slots $core_x0 $centre [llength $scan_pins] $strap_period $window_x0 $window_x1 $m7_pitch $m7_offset]
-  if {[llength $slots] != [llength $scan_pins]} {
-    error "floorplan: [llength $slots] M7 slots for [llength $scan_pins] scan pins of column $column"
+  if {[llength $scan_pins] != 4 * $tile_chains} {
+    error "floorplan: [llength $scan_pins] scan pins found for column $column"
   }
-  foreach name $scan_pins x $slots {
-    if {[$block findBTerm [string map {\\ {}} $name]] eq "NULL"} {
-      error "floorplan: no port $name"
-    }
-    place_pin -pin_name [string map {\\ {}} $name] -layer M7 -location [list [format %.3f $x] 0.096] \
-      -pin_size {0.032 0.192} -force_to_die_boundary
-  }
-  puts [format "floorplan: scan pins of tiles %d and %d on M7 from %.3f to %.3f um" $column [expr {$column + 4}] \
-    [lindex $slots 0] [lindex $slots end]]
+  dict lappend channel_pins $channel {*}$scan_pins
+}
+dict for {channel scan_pins} $channel_pins {
+  set channel_x0 [expr {$tile_x0 + $channel * $tile_pitch + $tile_width + 0.5}]
+  set channel_x1 [expr {$tile_x0 + ($channel + 1) * $tile_pitch - 0.5}]
+  set_io_pin_constraint -pin_names $scan_pins -region bottom:$channel_x0-$channel_x1
+  puts [format "floorplan: %d scan pins at the foot of channel %d, %.3f to %.3f um" [llength $scan_pins] $channel \
+    $channel_x0 $channel_x1]
 }
 
 # Place readout, accept, status, scan enable and the top's own chains on the

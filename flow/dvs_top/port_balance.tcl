@@ -6,8 +6,9 @@
 # ahead of it: after the second full pass, u_sorter.pair_valid was clocked
 # 77 ps before the mean of 419 port registers at the slow corner, and the
 # sequencer's registers behind the candidate inputs about 55 ps before it.
-# Each flop that is more than PORT_BALANCE_EARLY ps ahead of the mean goes
-# behind a buffer of its own leaf net, once a round.
+# Each flop that is more than EARLY ps ahead of the mean goes behind a buffer
+# of its own leaf net, once a round, and each flop more than EARLY ps after
+# it that an earlier delay buffer drives is taken back to that buffer's input.
 
 # Flops and macros reached from a port through combinational cells alone
 # scan_en is left out: its case analysis holds it in both modes.
@@ -81,6 +82,15 @@ proc clock_arrival {inst_name} {
   return $arrival
 }
 
+proc port_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc balance_port_registers {early rounds buffer_cell} {
   set block [ord::get_db_block]
   set registers [port_registers]
@@ -111,6 +121,32 @@ proc balance_port_registers {early rounds buffer_cell} {
     set spread_high [tcl::mathfunc::max {*}[dict values $arrivals]]
     puts [format "port balance: round %d, %d flops, mean %.1f ps, %.1f to %.1f ps" $round $count \
       $mean $spread_low $spread_high]
+    # Take late flops off a delay buffer that an earlier step put them behind
+    # The spine step delays every sequencer register; two of them capture
+    # candidate inputs and came 27 to 46 ps after the mean.
+    set undone 0
+    dict for {name arrival} $arrivals {
+      if {$arrival <= $mean + $early} {
+        continue
+      }
+      set clock_term [[$block findInst $name] findITerm CLK]
+      set net [$clock_term getNet]
+      set buffer [port_clock_driver $net]
+      if {$buffer eq "" || ![regexp {^(spine|port)_clock_delay_} [$buffer getName]]} {
+        puts [format "port balance: %s at %.1f ps, %.1f ps late, left as it is" $name $arrival [expr {$arrival - $mean}]]
+        continue
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      $clock_term disconnect
+      $clock_term connect $upstream
+      puts [format "port balance: %s at %.1f ps, %.1f ps late, taken off %s" $name $arrival [expr {$arrival - $mean}] \
+        [$buffer getName]]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      incr undone
+    }
     # Group the early flops by their clock net
     set groups [dict create]
     dict for {name arrival} $arrivals {
@@ -122,9 +158,11 @@ proc balance_port_registers {early rounds buffer_cell} {
       dict lappend groups [[$clock_term getNet] getName] "[string map {\\ {}} $name]/CLK"
       puts [format "port balance: %s at %.1f ps, %.1f ps early" $name $arrival [expr {$mean - $arrival}]]
     }
-    if {[dict size $groups] == 0} {
+    if {[dict size $groups] == 0 && $undone == 0} {
       break
     }
+    # The parasitics must follow the moves above before buffers go in (EST-0104)
+    estimate_parasitics -placement
     dict for {net pins} $groups {
       set index [incr ::port_balance_index]
       insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins [get_pins $pins] \
