@@ -591,9 +591,12 @@ West head   candidate, clock and reset pins; ingress; the four table SRAMs in
             two columns with pins facing east, lane A north and lane B south
 Spine band  spine registers at the centre, enable and reset buffering, result
             capture, sorter, clock trunk
-Tile rows   eight tiles, lower row R0, upper row MX
+Tile rows   eight tiles, lower row R0, upper row MX; each column's two tiles
+            take their scan chain pins at the foot of the nearest channel on
+            the south edge (the last two columns share the third channel)
 East head   ring buffer SRAM with pins facing west; pair pins on the east edge,
-            readout, accept, status and scan pins on the south edge
+            readout, accept, status, scan enable and the top's own scan pins
+            on the south edge
 ==========  ===================================================================
 
 SRAMs are placed R0 or MY only. Tiles route M1 to M6, with pins on M5 and

@@ -83,7 +83,7 @@ TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/d
 
 top-cts: $(TOP)/cts/dvs_top.odb
 top-route: $(TOP)/route/dvs_top.odb
-top-eco: $(TOP)/eco/dvs_top.odb
+top-eco: $(TOP)/vt/dvs_top.odb
 top-final: $(TOP)/final/dvs_top.gds
 
 $(TOP)/cts/dvs_top.odb: $(TOP)/place/dvs_top.odb flow/dvs_top/cts.tcl flow/dvs_top/clock_slew.tcl flow/dvs_top/port_balance.tcl $(TOP_BACK_SCRIPTS)
@@ -101,7 +101,22 @@ $(TOP)/eco/dvs_top.odb: $(TOP)/route/dvs_top.odb flow/scripts/eco.tcl flow/scrip
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(TOP)/final/dvs_top.odb: $(TOP)/eco/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
+# A second round of the same repair
+# The first round's routing lays every signal net again, and some come out
+# longer: on the third pass, 70 slew pins and setup -65.4 ps became 15 pins
+# (up to 658 ps) and -18.2 ps. The second round starts from those.
+$(TOP)/eco2/dvs_top.odb: $(TOP)/eco/dvs_top.odb flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_judge.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# SLVT for the cells of near-critical paths, without routing
+# After both rounds, the flow read setup -18.2 ps on the candidate inputs'
+# paths into the sequencer, which sign-off reads about 24 ps worse.
+$(TOP)/vt/dvs_top.odb: $(TOP)/eco2/dvs_top.odb flow/scripts/eco_vt.tcl flow/scripts/eco_swap.tcl $(TOP_BACK_SCRIPTS)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(@D)/vt.log
+
+$(TOP)/final/dvs_top.odb: $(TOP)/vt/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(@D)/final.log

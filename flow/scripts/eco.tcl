@@ -207,7 +207,7 @@ check_antennas -report_file $reports/eco_antennas.rpt
 set rerouted [file rootname $::env(OUTPUT)]_rerouted.odb
 write_db $rerouted
 
-# Keep the repair only where it made slack no worse
+# Keep the repair only where it made slack no worse, or the misses smaller
 # The rerouted database is timed in a session of its own. Timed in this
 # session after the routing, the top's repair was judged worse and dropped,
 # where a session of its own read it better on setup, hold and slew.
@@ -219,8 +219,14 @@ lassign [read $file] setup_after hold_after electrical_after
 close $file
 puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup_after}] [expr {1e12 * $hold_after}] $electrical_after]
-if {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) < min($hold_before, 0) - 2e-12 ||
-    $electrical_after > $electrical_before} {
+# A repair that worsens setup or hold by more than 2 ps is still kept where
+# the two misses together shrink and slew and capacitance violations do not
+# grow: built from a clean checkout with 8 threads, the second pass's top
+# reached setup -35.0 ps (from -32.0), hold -3.3 ps (from -23.0) and 39
+# violations (from 129), and the stage had kept the database without repair.
+set worse [expr {min($setup_after, 0) < min($setup_before, 0) - 2e-12 || min($hold_after, 0) < min($hold_before, 0) - 2e-12}]
+set better_sum [expr {min($setup_after, 0) + min($hold_after, 0) > min($setup_before, 0) + min($hold_before, 0)}]
+if {($worse && !$better_sum) || $electrical_after > $electrical_before} {
   puts "eco: the repair made slack worse, so the routed database is kept"
   file copy -force $::env(INPUT) $::env(OUTPUT)
 } else {
