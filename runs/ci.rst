@@ -57,3 +57,12 @@ one on ``1d232b4`` was stopped so that CI would test the later RTL text.
 ``.ci/run`` was run once more from a fresh clone of commit ``b98e42b``, the
 recorded second pass, with an empty HOME and the machine otherwise idle. It
 passed in 526 s (9 min) with the same checks passing.
+
+Third pass of the top
+---------------------
+
+``.ci/run`` was run from a fresh clone of commit ``f218cf2`` (the third
+pass's flow), with an empty HOME, under ``nice`` while the top's sign-off run
+shared the cores. It passed in 851 s (14 min): lock N/A, design, bench
+(14 of 14), coverage and mutants at both levels, the early runs of both
+levels and the tile's floorplan check.

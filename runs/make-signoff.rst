@@ -1,0 +1,53 @@
+``make signoff`` from a clean checkout
+======================================
+
+``make -j3 signoff SIGNOFF_ARGS="-j 4"`` was run once, under ``/usr/bin/time``,
+in a fresh clone of commit ``4f094da`` (the second full pass) with an empty
+build folder of its own, outside the working tree. ``THREADS`` kept its
+default of 8. The machine's 15 cores were shared with the third pass of the
+top (``runs/third-pass.rst``), which used 4 to 6 threads for most of the time,
+so the times are upper figures. The lock check reads N/A in such a clone,
+which has no locked files beside it.
+
+Time and verdicts
+-----------------
+
+It ran from 16:05:36 to 19:40:40 UTC, **3 hours 35 minutes** of wall clock,
+and make ended with exit status 2:
+
+- ``signoff run signoff/dvs_tile.toml``: **SIGNOFF PASS**, 26 checks, the
+  same figures as the recorded second pass (setup +17.3 ps at SS, hold
+  +3.4 ps at FF; the repair stage swapped the same driver, ``_46511_``, to
+  SLVT).
+- ``signoff run signoff/dvs_top.toml``: **SIGNOFF FAIL** on ``record``: hold
+  read -23.0 ps (at SS; -17.3 ps at FF) where ``runs/signoff.csv`` holds
+  +0.1 ps. Setup read -40.6 ps; DRC, IR (1.46%) and 24 checks in all passed;
+  lvs (the ``tool:`` row), slack, clocks and electrical were open under their
+  pending rows.
+- The project's checks ran beside the top's sign-off run (``make -k``): scan
+  shift 36 of 36 chains, reset pass, floorplan pass, shares 94.3%, gated
+  cycles 70.8%, flat timing setup -131.7 ps and hold -22.7 ps at SS.
+
+Why the top differed
+--------------------
+
+Up to the detailed routing the clean top matched the recorded second pass
+figure for figure (clock tree +4.6 ps, global route -38.9 ps). Its repair
+stage changed 880 nets where the recorded run changed 878, and its routing
+came out 3 ps worse on setup (-35.0 ps against -32.0 ps), although hold went
+from -23.0 to -3.3 ps and slew violations from 129 to 39. The stage's rule
+then kept the routed database without the repair, since setup had worsened by
+more than 2 ps. The recorded run had used 10 threads in that stage, the clean
+run 8. The rule is changed in the third pass (``runs/third-pass.rst``), and
+the difference between thread counts is listed there as a weakness.
+
+========================  ==========  ==========================================
+Part                      Time        Notes
+========================  ==========  ==========================================
+tile, synthesis to views  70 min      detailed routing 52 of them
+tile sign-off run         25 min      beside the top's build
+top, synthesis to GDS     79 min      detailed routing 33, repair stage 31
+top sign-off run          66 min      with ``-j 4``, beside the project's checks
+                                      and the third pass
+own checks                about 20    beside the top's sign-off run
+========================  ==========  ==========================================
