@@ -33,4 +33,11 @@ top, second pass            groute       -38.9       -187   -8.2 fast   0       
 top, second pass, routed    eco          -32.0       -      -23.0 fast  -          0           -           second-pass
 top, second pass            final        -25.6       -78    +0.1 fast   -          0           -           second-pass
 flat, second pass           final        -26.2       -113   -2.1 fast   -          -           -           second-pass
+top, clean rebuild of 2nd   final        -40.6       -      -23.0 slow  -          0           -           make-signoff
+top, third pass             cts          +12.3       0      +8.6 fast   -          -           -           third-pass
+top, third pass             groute       -35.5       -374   -5.1 fast   0          -           -           third-pass
+top, third pass, routed     eco          -65.4       -249   -1.7 fast   -          0           -           third-pass
+top, third pass             vt swaps     +24.6       0      +3.7 fast   -          0           -           third-pass
+top, third pass, sign-off   final        +16.6       0      +3.7 fast   -          0           -           third-pass
+flat, third pass            final        -127.8      -570   +2.2 fast   -          -           -           third-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================
