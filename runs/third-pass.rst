@@ -115,9 +115,10 @@ before the SLVT and RVT stage) passed 25 checks and ended SIGNOFF FAIL: setup
 wire buffer that drove 36.7 fF with 242 ps of slew), hold -1.0 ps at FF into
 an SRAM's write data, 15 slew pins, and ``levels``, since the tile's sign-off
 report predated a comment change in ``rtl/dvs_pair_sched.sv``. Clock skew,
-port skew and clock slew had passed. The tile's run was repeated (below). A
-second run of the top on the final database started while the tile's run had
-emptied its folder: it read no tile report, so ``levels`` failed and the
+port skew and clock slew had passed. The tile's run was repeated (below). On
+the final database, a first run was stopped once its slack and clocks checks
+had passed, to remove their pending rows, under which nothing failed any
+more. The next run started while the tile's run had emptied its folder: it read no tile report, so ``levels`` failed and the
 tiles' power was left out (41.3 mW in all), while every other check gave the
 figures below. The third run (``signoff run signoff/dvs_top.toml -j 8 --record``, 34
 minutes, 28 of them DRC), with the tile's report in place, is the one
