@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Tile outline, fixed at RTL freeze: 107.082 x 72.090 um die
+[[goal]]
+figure = "die_area_um2"
+min = 7719.0
+max = 7720.0

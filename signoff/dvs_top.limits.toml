@@ -63,6 +63,14 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The readout's crossing number travels with the readout data
+[[timing.port]]
+name = "ro_bx*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Pairs to the global trigger
 [[timing.port]]
 name = "pair_*"
