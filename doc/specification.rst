@@ -478,6 +478,21 @@ pipeline enable are the configuration registers, the sequencer, the ingress
 stages, the enable and reset capture flops, and the ring buffer, accept
 queue, readout and status logic.
 
+At least 85% of the block's flops, the eight tiles' flops included, must see
+no clock edge in any cycle in which the global enable is low. The share is
+measured on the testbench's sustained workload, over the window in which power
+is measured (from ``workload_start_ns`` to ``workload_end_ns``). A cycle ends
+at a rising edge of ``clk``, and the enable is low in it when the captured
+pipeline enable is low before that edge. A flop is counted when its clock pin
+rises at the end of none of the enable-low cycles of the window. Each clock
+pin is traced through the clock buffers of the final netlist to the ``clk``
+port or to a clock gate, and a pin behind a gate rises when the gate's output
+rises in the simulation. The window must contain enable-low cycles, which the
+orbit gaps and any crossing sent empty provide. A window without them, a clock
+pin that cannot be traced or a simulation that does not finish is a failed
+measurement. The share of flop cycles gated off over the window describes
+activity for power and is not held to this target.
+
 Scan is mux-D, with flops swapped for ``SDFHx*`` after synthesis. Each tile
 has four chains. The top has four chains of its own, and each tile chain has
 its own port pair: top chains 0 to 3 are the top's, and chain ``4 + 4*t + c``
@@ -544,11 +559,12 @@ The die adds a 1.08 um margin on each side of the core. After freeze an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message.
 
-The floorplan derives the outline from the netlist by the rule above, so an
-RTL change after freeze moves it. The pair scheduler's copies of the line
-numbers (commit ``b176916``, for the select fanout that missed setup by
-59.9 ps on the routed tile) give a netlist of 33,941 cells and 4,525.9 um2
-after scan, and the outline that the tile is now built with:
+The pair scheduler's copies of the line numbers (commit ``b176916``, for the
+select fanout that missed setup by 59.9 ps on the routed tile) gave a netlist
+of 33,941 cells and 4,525.9 um2 after scan. By the rule above, that netlist
+gives the outline below, which is now fixed: the tile floorplan takes it as
+constants (259 rows of 0.27 um and 1,943 sites of 0.054 um in the core), and a
+later RTL change raises the core's utilization instead of moving the outline.
 
 ==========  ====================  ==========
 Outline     Size (um)             Area (um2)

@@ -7,7 +7,7 @@ link_design $::env(DESIGN)
 set block [ord::get_db_block]
 report_cell_mix synthesis
 
-# Sum the cell area with every flop counted as its scan twin
+# Report the cell area with every flop counted as its scan twin
 set area 0.0
 set cells 0
 foreach inst [$block getInsts] {
@@ -22,21 +22,19 @@ foreach inst [$block getInsts] {
   incr cells
 }
 
-# Size a 1.5:1 core at 62% utilization, on whole rows and sites
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {ceil(sqrt($area / 0.62 / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
-
-# Leave four rows between core and die, so that the M5 straps end clear of
-# the M5 pins on the die edge.
+# Take the fixed outline
+# The core is 259 rows of 0.27 um by 1,943 sites of 0.054 um, derived in the
+# specification (Tile outline). A later RTL change raises utilization
+# instead of moving the outline.
 set margin 1.08
-set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
-set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
+set core_width 104.922
+set core_height 69.930
+set die_width 107.082
+set die_height 72.090
 set core_right [format %.3f [expr {$margin + $core_width}]]
 set core_top [format %.3f [expr {$margin + $core_height}]]
-puts [format "floorplan: %d cells, %.1f um2 after scan, core %.3f x %.3f um, die %s x %s um" \
-  $cells $area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %d cells, %.1f um2 after scan, core %.3f x %.3f um at %.1f%% utilization, die %s x %s um" \
+  $cells $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
