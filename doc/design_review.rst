@@ -254,3 +254,45 @@ time with its derate, the clock-gating share (about 95% estimated) and the
 table sums to 49, and one quotient bit a stage would give 55.
 
 A later change to the architecture is reviewed in the same way and added here.
+
+Review of the second pass
+-------------------------
+
+Two changes were made to the top's RTL after freeze, once the second full pass
+had been built. The tile is not changed, so its hardened views stay as they
+are. Each row gives the case that called for the change, and the testbench
+runs are those of the top's sign-off bench (``signoff run --only
+lock,design,bench``), all eleven passing with ``crossings_per_window`` 1.0 and
+``latency_cycles`` 49.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Scan shift writes the SRAMs. With ``scan_en`` high the SRAM clock gates
+       are open and ``we_in`` follows logic fed by scan flops, so a shift
+       rewrote the feeder tables, which keep their contents through reset, and
+       the ring.
+     - serious
+     - The SRAM wrappers hold ``we_in`` low while ``scan_en`` is high.
+       ``ce_in`` stays high, so a shift edge only reads, because a low
+       ``ce_in`` would drop the read data on every edge. ``scan_en`` is held 0
+       by case analysis in ``func``. A capture cycle can still write, as the
+       *Petrolia-DVS interface* gives (*Known weaknesses*).
+     - testbench runs, with ``scan_en`` low only. No run shifts with the SRAMs
+       in place and checks their contents, and the flow has not been run on
+       the change.
+   * - Operand bus carries an unread field. Bits 61:58 and 125:122 of
+       ``op_data``, the ``index`` field of each line, were registered in the
+       spine, buffered along it and routed to all eight tiles, and no tile
+       reads them.
+     - minor
+     - The spine no longer registers the two fields and drives them 0, so
+       synthesis ties the tiles' pins and the spine has eight registers fewer.
+       The spine still reads lane A's word number from the feeder's line for
+       ``op_first``. The tile's sign-off keeps the pins as unread inputs.
+     - testbench runs. The flow has not been run on the change.

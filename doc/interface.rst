@@ -170,10 +170,13 @@ they keep working through held windows and the orbit gap.
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 
-With ``scan_en`` high every clock runs, also those of the SRAMs, so the feeder
-tables and the ring are written with shifting data during scan shift. After a
-scan test, reset the block and write the feeder tables again. The reset
-restores the register tables and clears the ring.
+With ``scan_en`` high every clock runs, also those of the SRAMs, but their
+write enables are held low, so a scan shift leaves the feeder tables and the
+ring as they were. Each shift edge still reads the entry that the shifted
+address selects. A capture cycle runs with ``scan_en`` low, and the write
+enables then follow the loaded scan state, so a capture can write an entry.
+After a scan test with capture cycles, reset the block and write the feeder
+tables again. The reset restores the register tables and clears the ring.
 
 Status flags
 ^^^^^^^^^^^^
@@ -295,8 +298,23 @@ Port             Width  Direction  Meaning
 Operand bus and result
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The line format is in the specification (*Feeder and track line*). The cycles
-below count from word 0 on ``cand_data`` with no held window.
+The line format is in the specification (*Feeder and track line*). The top
+carries each line on ``op_data`` without its ``index`` field, which is
+reserved and driven 0, because a tile takes the candidate numbers of a pair
+from its pair schedule.
+
+=========  ===========================================
+Bits       Contents of ``op_data``
+=========  ===========================================
+57:0       lane A's line, bits 57:0
+61:58      reserved, driven 0
+63:62      lane A's ``ptclass``
+121:64     lane B's line, bits 57:0
+125:122    reserved, driven 0
+127:126    lane B's ``ptclass``
+=========  ===========================================
+
+The cycles below count from word 0 on ``cand_data`` with no held window.
 
 ===========  ==========================  ======================================================
 Cycle        Phase                       At the tile pins

@@ -11,6 +11,7 @@ module dvs_sram_256x128 (
 );
 
   logic gated_clock;
+  logic macro_write;
 
   // Clock the macro only on an access
   dvs_clock_gate u_gate (
@@ -20,10 +21,17 @@ module dvs_sram_256x128 (
     .gated_clk(gated_clock)
   );
 
+  // Block writes while scan_en is high. The clock gate is open in test and
+  // the write enable follows the scan flops, so a shift would otherwise
+  // overwrite entries.
+  assign macro_write = write_enable & ~scan_enable;
+
+  // Leave ce_in high in shift, because the low we_in alone keeps the
+  // contents and a low ce_in would drop the read data on every shift edge.
   fakeram_256x128 u_ram (
     .rd_out(read_data),
     .addr_in(address),
-    .we_in(write_enable),
+    .we_in(macro_write),
     .wd_in(write_data),
     .clk(gated_clock),
     .ce_in(1'b1)
