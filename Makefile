@@ -4,7 +4,12 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS := 8
+# Thread count of every stage
+# Placement, repair and routing give different results on different thread
+# counts, and the keep-or-drop rules of the repair stages then choose
+# differently, so the count is fixed here and a value on the command line is
+# ignored.
+override THREADS := 8
 OPENROAD := THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
 
@@ -113,6 +118,9 @@ tile-clean:
 
 # Top level stages
 -include flow/dvs_top/top.mk
+
+# Hand-off views
+-include flow/views.mk
 
 # Checks
 bench:

@@ -167,21 +167,23 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 2 $library/$cell/$port
 }
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Build the repeater trees into the tiles
 # The SDC holds scan_en by case analysis, which keeps it out of buffering and
-# repair, so its 2,800 loads would hang on the port. It is released while they
-# run. The fanout limit makes repair build trees for it and the reset copies
-# instead of chains of slew buffers 3 ns long.
+# repair, so its 2,800 loads would hang on the port. It is released from here
+# until repair is done.
 unset_case_analysis [get_ports scan_en]
+set ::spine_tree_report $reports/spine_tree.txt
+source flow/dvs_top/spine_tree.tcl
+build_spine_trees [ord::dbu_to_microns $spine_mid] 60 60
+
+# Buffer the ports and repair slew, capacitance and fanout
+# The fanout limit makes repair build trees for scan_en's branches and the
+# reset copies instead of chains of slew buffers 3 ns long.
 estimate_parasitics -placement
 buffer_ports
 set_max_fanout 24 [current_design]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-
-# Buffer the operand bus nets that repair left unbuffered
-source flow/dvs_top/operand_bus.tcl
-buffer_operand_bus [ord::dbu_to_microns $spine_mid] BUFx6f_ASAP7_75t_L
 
 # Legalize
 detailed_placement

@@ -75,6 +75,44 @@ report_line "enable, reset to top captures" [llength $ends] $name [format %.1f $
   [format %.1f [expr {$arrival + $worst}]] [format %.1f $worst] [expr {$worst >= 0 ? "met" : "MISSED"}]
 close $report
 
+# Report each tile's input arrivals and slews at the slow corner, derates included
+set scene [expr {"slow" in [sta::scenes] ? "slow" : [lindex [sta::scenes] 0]}]
+set file [open $reports/spine_tiles.txt w]
+set line [format "%-9s %5s %9s %9s %9s %8s  %s" tile pins earliest latest budget "slew" "worst slew pin"]
+puts $file $line
+puts $line
+for {set tile 0} {$tile < 8} {incr tile} {
+  set pins [get_pins "u_tile_$tile/op_* u_tile_$tile/pipe_en u_tile_$tile/rst_n"]
+  set earliest 1e30
+  set latest -1e30
+  set timed 0
+  foreach {delay} {min max} {
+    foreach path_end [find_timing_paths -to $pins -path_delay $delay -scenes $scene \
+        -group_path_count [llength $pins] -endpoint_path_count 1] {
+      set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+      if {$delay eq "max"} {
+        incr timed
+      }
+    }
+  }
+  set worst_slew 0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set line [format "%-9s %5d %9.1f %9.1f %9.1f %8.1f  %s" u_tile_$tile $timed $earliest $latest \
+    $input_budget $worst_slew $worst_pin]
+  puts $file $line
+  puts $line
+}
+close $file
+
 # Write the worst path of each group in full
 set fields {-format full_clock_expanded -fields {fanout cap slew} -digits 1}
 report_checks -path_delay max -to [get_pins {u_tile_*/op_* u_tile_*/pipe_en u_tile_*/rst_n}] {*}$fields \

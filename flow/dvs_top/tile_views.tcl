@@ -47,6 +47,19 @@ if {[file exists $spef]} {
   puts "views: ideal clock with placement estimates"
 }
 
+# Drive the clock at the top's tree slew and the data inputs at one table point
+# Every point of a view's constraint tables is written in a session of its own.
+# The model writer gives scalar checks at the port slews that it finds, and the
+# tables are assembled from those files afterwards.
+if {[info exists ::env(CLOCK_TRANSITION)]} {
+  set_input_transition $::env(CLOCK_TRANSITION) [get_ports clk]
+  puts "views: clock transition $::env(CLOCK_TRANSITION) ps"
+}
+if {[info exists ::env(DATA_TRANSITION)]} {
+  set_input_transition $::env(DATA_TRANSITION) [all_inputs -no_clocks]
+  puts "views: data input transition $::env(DATA_TRANSITION) ps"
+}
+
 # Write this corner's timing model
 report_clock_latency -digits 1
-write_timing_model -library_name [file rootname [file tail $::env(OUTPUT)]] -cell_name dvs_tile $::env(OUTPUT)
+write_timing_model -library_name dvs_tile_$corners -cell_name dvs_tile $::env(OUTPUT)

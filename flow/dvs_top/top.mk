@@ -30,11 +30,32 @@ top-place: $(TOP)/place/dvs_top.odb
 # tile at placement, writes them from the placed tile instead. The typical
 # view is for sign-off's power and drop analysis.
 TILE_VIEW_SOURCE ?= build/dvs_tile/final/dvs_tile.odb
-$(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
+$(TOP_TILE_LEF): $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs_tile.func.sdc
 	mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc \
-	  CORNERS=$(if $(filter %.lib,$*),$(lastword $(subst _, ,$(basename $*))),slow) \
+	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc CORNERS=slow \
 	  $(OPENROAD) flow/dvs_top/tile_views.tcl 2>&1 | tee $@.log
+
+# Tabulate setup and hold against the data input transition
+# The model writer gives scalar checks only, so each corner is written once for
+# every table point and assembled by view_tables.py. Inputs are limited to the
+# kit's 320 ps pin max_transition, so that repair and sign-off at the top see a
+# slow net into a tile. The clock is driven at the mean slew that the top's tree
+# gives at the tiles' clock pins in the final layout (22 to 60 ps at slow).
+TILE_VIEW_TRANSITIONS := 5 40 80 160 320
+TILE_MAX_TRANSITION := 320
+TILE_CLOCK_TRANSITION_slow := 36
+TILE_CLOCK_TRANSITION_typical := 30
+TILE_CLOCK_TRANSITION_fast := 27
+$(TOP_TILE_VIEWS)/dvs_tile_%.lib: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl flow/dvs_top/view_tables.py constraints/dvs_tile.func.sdc
+	mkdir -p $@.points
+	for transition in $(TILE_VIEW_TRANSITIONS); do \
+	  echo "views: $* at $$transition ps"; \
+	  INPUT=$< OUTPUT=$@.points/$$transition.lib SDC=constraints/dvs_tile.func.sdc CORNERS=$* \
+	    CLOCK_TRANSITION=$(TILE_CLOCK_TRANSITION_$*) DATA_TRANSITION=$$transition \
+	    $(OPENROAD) flow/dvs_top/tile_views.tcl > $@.points/$$transition.log 2>&1; \
+	done
+	python3 flow/dvs_top/view_tables.py --max-transition $(TILE_MAX_TRANSITION) --output $@ \
+	  $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(transition)=$@.points/$(transition).lib) 2>&1 | tee $@.log
 
 $(TOP)/synth/dvs_top.synth.v: $(TOP_RTL) design.json flow/dvs_top/config.mk constraints/dvs_top.func.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 	$(ORFS) DESIGN_CONFIG=flow/dvs_top/config.mk WORK_HOME=$(TOP)/orfs TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
@@ -56,7 +77,7 @@ $(TOP)/pdn/dvs_top.odb: $(TOP)/scan/dvs_top.odb flow/dvs_top/pdn.tcl $(TOP_SCRIP
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_MACROS) $(OPENROAD) flow/dvs_top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/dvs_top/spine_paths.tcl flow/dvs_top/operand_bus.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
+$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/dvs_top/spine_paths.tcl flow/dvs_top/spine_tree.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_top.func.sdc CORNERS="slow fast" $(TOP_MACROS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/dvs_top/place.tcl 2>&1 | tee $(@D)/place.log
@@ -78,7 +99,7 @@ top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   CORNERS="slow fast" SETUP_MARGIN=15 HOLD_MARGIN=12 $(TOP_MACROS) \
   GLOBAL_ROUTE_ARGS=-resistance_aware SKIP_GLOBAL_REPAIR=1 DPL_MAX_DISPLACEMENT="65 40" \
-  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_SCAN_ENABLE=1
 TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
 
 top-cts: $(TOP)/cts/dvs_top.odb

@@ -150,7 +150,17 @@ foreach inst [$block getInsts] {
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 global_route -start_incremental
+
+# Release scan_en from its case analysis for the slew repair where the stage
+# asks (ECO_SCAN_ENABLE=1), since sign-off's electrical check covers its tree
+set scan_enable [expr {[info exists ::env(ECO_SCAN_ENABLE)] && $::env(ECO_SCAN_ENABLE)}]
+if {$scan_enable} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+if {$scan_enable} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
