@@ -235,6 +235,48 @@ proc spine_tree_size {target} {
   }
 }
 
+# Remove the buffers between each tile input pin and its net's driver
+# Timing-driven global placement keeps the buffers of its own repair, which
+# split these nets before the trees are built.
+proc spine_tree_unbuffer {} {
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "dvs_tile"} {
+      continue
+    }
+    foreach iterm [$tile getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin eq "clk" || [string match scan_in* $pin]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+          break
+        }
+        dict set buffers [$driver getName] 1
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  set names [dict keys $buffers]
+  if {[llength $names] > 0} {
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+      error "spine tree: [llength $cells] of [llength $names] buffers found to remove"
+    }
+    remove_buffers {*}$names
+  }
+  puts "spine tree: [llength $names] placement buffers removed from the tile inputs"
+}
+
 proc build_spine_trees {spine_y_um limit_um target_slew} {
   global spine_tree_count spine_tree_cells spine_tree_branches
   set spine_tree_count 0
@@ -243,6 +285,8 @@ proc build_spine_trees {spine_y_um limit_um target_slew} {
   set block [ord::get_db_block]
   set spine_y [ord::microns_to_dbu $spine_y_um]
   set limit [ord::microns_to_dbu $limit_um]
+
+  spine_tree_unbuffer
 
   # Find the nets that reach all eight tiles from the pins of tile 0
   set nets {}

@@ -154,6 +154,42 @@ def assemble(points, max_transition):
     return output, tables, limited_pins
 
 
+# Declare the supplies as power and ground pins
+# The model writer lists VDD and VSS as signal inputs, which an integrator's
+# tools would take for ports to drive.
+def supply_pins(output):
+    result = []
+    index = 0
+    found = 0
+    while index < len(output):
+        line = output[index]
+        match = GROUP.match(line)
+        if match and match.group(2) == "pin" and match.group(3).strip() in SUPPLIES:
+            indent = match.group(1)
+            name = match.group(3).strip().strip('"')
+            end = index + 1
+            while not CLOSE.match(output[end]):
+                if GROUP.match(output[end]):
+                    raise ViewError(f"supply pin {name} holds a group")
+                end += 1
+            kind = "primary_power" if name == "VDD" else "primary_ground"
+            result += [f'{indent}pg_pin("{name}") {{', f"{indent}  pg_type : {kind};",
+                       f"{indent}  voltage_name : {name};", f"{indent}}}"]
+            index = end + 1
+            found += 1
+            continue
+        result.append(line)
+        match = SIMPLE.match(line)
+        if match and match.group(2) == "nom_voltage":
+            voltage = match.group(3).rstrip(";").strip()
+            result += [f"{match.group(1)}voltage_map (VDD, {voltage});",
+                       f"{match.group(1)}voltage_map (VSS, 0.0);"]
+        index += 1
+    if found != len(SUPPLIES):
+        raise ViewError(f"{found} of {len(SUPPLIES)} supply pins found")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Assemble a tile view whose setup and hold "
                                      "follow the input transition")
@@ -181,6 +217,7 @@ def main():
 
         # Write through a temporary file, so that a failed run leaves no view
         output, tables, limited_pins = assemble(points, arguments.max_transition)
+        output = supply_pins(output)
         temporary = arguments.output + ".tmp"
         with open(temporary, "w") as file:
             file.write("\n".join(output) + "\n")
