@@ -194,7 +194,7 @@ check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 # tile's report. SIGNOFF_ARGS=--record writes the runs' figures to the record.
 .PHONY: signoff-tile signoff-top signoff-checks
 SIGNOFF_ARGS ?=
-signoff: signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-checks views
 
 signoff-tile: $(TILE)/final/dvs_tile.gds
 	signoff run signoff/dvs_tile.toml $(SIGNOFF_ARGS)
