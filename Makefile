@@ -162,11 +162,13 @@ ci-flow: $(TILE)/place/dvs_tile.odb $(TOP)/synth/dvs_top.synth.v $(TOP_TILE_TYPI
 	LEVEL=dvs_tile INPUT=$(TILE)/place/dvs_tile.odb SIGNAL_TOP=$(lastword $(subst -, ,$(TILE_SIGNAL_LAYERS))) \
 	  $(OPENROAD) tools/check_floorplan.tcl
 
-# Scan shift through every chain of the final netlists, in Icarus
+# Scan shift through every chain of the final netlists, with the SRAMs' contents
+# checked after the shift, and the SRAM wrappers' RTL through a shift, in Icarus
 .PHONY: check-scan check-reset
 check-scan: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	python3 tools/scan_shift.py --top dvs_tile --out build/checks/scan_tile
 	python3 tools/scan_shift.py --top dvs_top --out build/checks/scan_top
+	python3 tools/scan_shift.py --rtl --out build/checks/scan_sram
 
 # Four-state simulation of the RTL through reset, in Icarus
 check-reset:

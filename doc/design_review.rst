@@ -283,9 +283,12 @@ lock,design,bench``), all eleven passing with ``crossings_per_window`` 1.0 and
        ``ce_in`` would drop the read data on every edge. ``scan_en`` is held 0
        by case analysis in ``func``. A capture cycle can still write, as the
        *Petrolia-DVS interface* gives (*Known weaknesses*).
-     - testbench runs, with ``scan_en`` low only. No run shifts with the SRAMs
-       in place and checks their contents, and the flow has not been run on
-       the change.
+     - ``make check-scan``: the shift of the top's final netlist now loads
+       every SRAM model with known words and reads them back after the shift
+       (on the netlist before the change, 0 of 5 SRAMs unchanged; on a netlist
+       placed from the changed RTL, 5 of 5), and ``scan_shift.py --rtl``
+       shifts both wrappers' RTL for 1,100 cycles with random enables (232 of
+       256 words changed before the change, none after).
    * - Operand bus carries an unread field. Bits 61:58 and 125:122 of
        ``op_data``, the ``index`` field of each line, were registered in the
        spine, buffered along it and routed to all eight tiles, and no tile
@@ -296,3 +299,45 @@ lock,design,bench``), all eleven passing with ``crossings_per_window`` 1.0 and
        The spine still reads lane A's word number from the feeder's line for
        ``op_first``. The tile's sign-off keeps the pins as unread inputs.
      - testbench runs. The flow has not been run on the change.
+
+Mutants that survive
+^^^^^^^^^^^^^^^^^^^^
+
+The mutant check of the second pass's RTL (``signoff run --only
+lock,design,bench,coverage,mutants``) kills 29 of 30 mutants of the tile (19
+of 20 control mutants) and 30 of 30 of the top (20 of 20). The tile's
+mutant 15, the reset term of the intersect unit's control gate, is killed by
+``test=reset``. The top's draw no longer holds the ``op_cfg`` term of the
+spine's gate enable, which moved with the spine's change above. Two mutants
+survive, and no test of the bench can reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Mutant
+     - Why it survives
+     - Evidence
+   * - Tile 28, bit 24 of ``range_below`` held at 0
+     - The bit is 1 only when the product difference is negative beyond
+       2^24, and the largest magnitude of ``dy*px_j - dx*py_j`` for any
+       register values is 16,775,168, under 2^24. Clearing the bit keeps the
+       sign of ``range_below``.
+     - ``yosys -s tests/cases/range_below_bit24.ys`` proves the outputs equal
+       over all difference and momentum values (2 s), and the same proof with
+       bit 23 cleared fails with a counterexample.
+   * - Tile 92, the cut stage's clock gate held open
+     - It changes a result only when the tile's enable falls right after a
+       passing pair enters the cut stage. The sequencer lowers ``pipe_en``
+       only at phase 2 of a window, when the cut stage holds the empty slot.
+     - A tile bench with a free ``pipe_en`` outside the interface's contract
+       shows differences (909 result cycles at 75% enable); with the window
+       pattern of the interface, none.
+   * - Top, the ``op_cfg`` term of the spine's gate enable held at 1 (not in
+       the current draw)
+     - The extra loads come only while the enable is low and no configuration
+       word passes, when the feeder output is frozen, so the tiles take one
+       invalid bubble instead of another.
+     - All eleven bench runs pass with the mutation forced into a copy of the
+       spine.
+

@@ -19,6 +19,9 @@ DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:wire\s+)?(?:\[(\d+):(\d
 TILE_CHAINS = "build/dvs_tile/place/scan_chains.txt"
 TOP_CHAINS = "build/dvs_top/place/scan_chains.txt"
 MACRO_MODELS = ["tests/models/fakeram7_256x32.v", "tests/models/fakeram_256x128.v"]
+MEMORY = re.compile(r"^\s*reg\s*\[(\d+):0\]\s*memory\s*\[0:(\d+)\]\s*;", re.M)
+SRAM_BENCH = "tests/cases/dvs_sram_scan_tb.sv"
+SRAM_RTL = ["rtl/dvs_clock_gate.sv", "rtl/dvs_sram_256x32.sv", "rtl/dvs_sram_256x128.sv"]
 
 
 class CheckError(Exception):
@@ -35,6 +38,8 @@ class Module:
         self.path = path
         self.instances = {}
         self.ports = []
+        self.model = False
+        self.memory = None
 
 
 # Read module headers, ports and instances
@@ -75,10 +80,18 @@ def model_names(path, modules):
     if not os.path.isfile(path):
         raise CheckError(f"missing file {path}")
     with open(path) as handle:
-        for match in re.finditer(r"^\s*module\s+(\w+)", handle.read(), re.M):
-            if match.group(1) in modules:
-                raise CheckError(f"module {match.group(1)} is defined twice ({path})")
-            modules[match.group(1)] = Module(match.group(1), path)
+        text = handle.read()
+    names = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    for name in names:
+        if name in modules:
+            raise CheckError(f"module {name} is defined twice ({path})")
+        modules[name] = Module(name, path)
+        modules[name].model = True
+
+    # Note the array of a single-module memory model, as (width, depth)
+    memories = MEMORY.findall(text)
+    if len(names) == 1 and len(memories) == 1:
+        modules[names[0]].memory = (int(memories[0][0]) + 1, int(memories[0][1]) + 1)
 
 
 def read_chains(path, offset, scope):
@@ -162,7 +175,7 @@ def dump(lines, label, probes, index):
         lines.append("        $fwrite(state, \"\\n\");")
 
 
-def testbench(top, ports, options, width, cycles, snapshot, probes):
+def testbench(top, ports, options, width, cycles, snapshot, probes, tables):
     lines = ["module scan_shift_tb;"]
     connections = []
     for kind, name, size in ports:
@@ -185,6 +198,10 @@ def testbench(top, ports, options, width, cycles, snapshot, probes):
         "    $readmemb(\"stimulus.txt\", stimulus);",
         "    response = $fopen(\"response.txt\", \"w\");",
         "    state = $fopen(\"snapshot.txt\", \"w\");",
+    ]
+    for table in tables:
+        lines.append(f"    $readmemh(\"{table['load']}\", {table['reference']});")
+    lines += [
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         f"      {options.scan_in} = stimulus[cycle];",
         f"      #4 $fdisplay(response, \"%b\", {options.scan_out});",
@@ -210,6 +227,14 @@ def testbench(top, ports, options, width, cycles, snapshot, probes):
         "        $fflush;",
         "      end",
         "    end",
+    ]
+
+    # Read the tables back with scan_en low, before any capture edge
+    if tables:
+        lines += [f"    {options.scan_enable} = 1'b0;", "    #1;"]
+    for table in tables:
+        lines.append(f"    $writememh(\"{table['dump']}\", {table['reference']});")
+    lines += [
         "    $fclose(response);",
         "    $fclose(state);",
         "    $finish;",
@@ -229,6 +254,54 @@ def best_fit(stream, response, cycles):
             if agree > best[0]:
                 best = (agree, delay, parity)
     return best
+
+
+def find_tables(module, modules, path=()):
+    tables = []
+    for name, (cell, _) in sorted(module.instances.items()):
+        if cell not in modules:
+            continue
+        if modules[cell].model:
+            if not modules[cell].memory:
+                raise CheckError(f"{'/'.join(path + (name,))}: model {cell} ({modules[cell].path}) has no "
+                                 f"single memory array to load and read back")
+            width, depth = modules[cell].memory
+            tables.append({"path": path + (name,), "cell": cell, "width": width, "depth": depth})
+        elif modules[cell].instances:
+            tables += find_tables(modules[cell], modules, path + (name,))
+    return tables
+
+
+def table_words(table, seed):
+    generator = random.Random(f"{seed}/{'/'.join(table['path'])}")
+    return [generator.getrandbits(table["width"]) for _ in range(table["depth"])]
+
+
+def read_dump(path, table):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}: the testbench wrote no table dump")
+    with open(path) as handle:
+        words = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    if len(words) != table["depth"]:
+        raise CheckError(f"{path} has {len(words)} words, {table['depth']} expected")
+    return words
+
+
+def compare_table(table, words, seed):
+    digits = (table["width"] + 3) // 4
+    changed = 0
+    unknown = 0
+    first = None
+    for address, (word, expected) in enumerate(zip(words, table_words(table, seed))):
+        if not re.fullmatch(r"[0-9a-fA-F]+", word):
+            unknown += 1
+        elif int(word, 16) != expected:
+            changed += 1
+        else:
+            continue
+        if first is None:
+            first = f"entry {address} reads {word}, {expected:0{digits}x} loaded"
+    return changed, unknown, first
 
 
 def run(options):
@@ -290,6 +363,22 @@ def run(options):
     chains.sort(key=lambda chain: chain["port"])
     say(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops")
 
+    # Load every SRAM model with known words, to be read back after the shift
+    tables = find_tables(modules[options.top], modules)
+    for number, table in enumerate(tables):
+        table["name"] = "/".join(table["path"])
+        table["reference"] = "dut" + "".join(f".{escaped(step)}" for step in table["path"]) + ".memory"
+        table["load"] = f"table_{number}.hex"
+        table["dump"] = f"table_{number}_after.hex"
+        digits = (table["width"] + 3) // 4
+        with open(os.path.join(options.out, table["load"]), "w") as handle:
+            for word in table_words(table, options.seed):
+                handle.write(f"{word:0{digits}x}\n")
+    if tables:
+        say(f"{len(tables)} SRAM models loaded with known words: {', '.join(table['name'] for table in tables)}")
+    else:
+        say(f"no SRAM model under {options.top}, so no table is read back")
+
     # Place every recorded flop and count the scan flops it should cover
     failures = []
     failed = set()
@@ -345,7 +434,7 @@ def run(options):
             handle.write("".join(bits) + "\n")
     bench = os.path.join(options.out, "scan_shift_tb.v")
     with open(bench, "w") as handle:
-        handle.write(testbench(options.top, ports, options, width, cycles, longest, probes))
+        handle.write(testbench(options.top, ports, options, width, cycles, longest, probes, tables))
 
     # Compile and run
     binary = os.path.join(options.out, "scan_shift.vvp")
@@ -359,7 +448,7 @@ def run(options):
         raise CheckError(f"iverilog failed with exit code {compiled.returncode}")
     say(f"compiled in {time.time() - mark:.0f} s, shifting {cycles} cycles")
     mark = time.time()
-    for name in ("response.txt", "snapshot.txt"):
+    for name in ["response.txt", "snapshot.txt"] + [table["dump"] for table in tables]:
         if os.path.exists(os.path.join(options.out, name)):
             os.remove(os.path.join(options.out, name))
     with open(os.path.join(options.out, "vvp.log"), "w") as handle:
@@ -443,12 +532,80 @@ def run(options):
     unchecked = sorted(set(range(width)) - {chain["port"] for chain in chains})
     if unchecked:
         say(f"{options.scan_out} bits in no chain, not checked: {', '.join(map(str, unchecked))}")
+
+    # Compare the tables read back after the shift
+    kept = 0
+    if tables:
+        print(f"{'SRAM':<32} {'cell':<18} {'words':>6}  after {cycles} shift cycles")
+    for table in tables:
+        words = read_dump(os.path.join(options.out, table["dump"]), table)
+        changed, unknown, first = compare_table(table, words, options.seed)
+        if changed or unknown:
+            result = f"FAIL {changed} changed, {unknown} unknown"
+            failures.append(f"SRAM {table['name']}: {changed} words changed and {unknown} unknown after the "
+                            f"shift; {first}")
+        else:
+            result = "unchanged"
+            kept += 1
+        print(f"{table['name']:<32} {table['cell']:<18} {table['depth']:>6}  {result}")
+
     for failure in failures:
         say(failure)
     verdict = "FAIL" if failures else "PASS"
-    say(f"total {verdict}: {len(chains) - len(failed)} of {len(chains)} chains passed, "
+    tally = f", {kept} of {len(tables)} SRAMs unchanged" if tables else ""
+    say(f"total {verdict}: {len(chains) - len(failed)} of {len(chains)} chains passed{tally}, "
         f"{time.time() - started:.0f} s")
     return not failures
+
+
+def run_rtl(options):
+    started = time.time()
+    os.makedirs(options.out, exist_ok=True)
+
+    # Collect the wrappers' RTL, with any copies in place of their originals
+    files = list(SRAM_RTL)
+    for replacement in options.replace:
+        original, copy = replacement.split("=", 1)
+        if original not in files:
+            raise CheckError(f"{original} is not one of {', '.join(SRAM_RTL)}")
+        files[files.index(original)] = copy
+        say(f"compiling {copy} in place of {original}")
+    for path in files + MACRO_MODELS + [SRAM_BENCH]:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing file {path}")
+
+    # Model the clock gate cell
+    cells = set()
+    for path in files:
+        with open(path) as handle:
+            cells.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+", handle.read(), re.M))
+    models = os.path.join(options.out, "cells.v")
+    liberty_models.write_models(sorted(cells), models)
+    say(f"cell models for {', '.join(sorted(cells))} in {models}")
+
+    # Compile and run
+    binary = os.path.join(options.out, "sram_scan.vvp")
+    sources = files + [models] + MACRO_MODELS + [SRAM_BENCH]
+    say(f"compiling {len(sources)} files with iverilog -g2012")
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "dvs_sram_scan_tb"] + sources,
+                              capture_output=True, text=True, timeout=options.timeout)
+    if compiled.returncode != 0:
+        print(compiled.stdout + compiled.stderr, end="")
+        raise CheckError(f"iverilog failed with exit code {compiled.returncode}")
+    result = subprocess.run(["vvp", "-n", os.path.abspath(binary), f"+seed={options.seed}"], cwd=options.out,
+                            capture_output=True, text=True, timeout=options.timeout)
+    with open(os.path.join(options.out, "vvp.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if line.startswith("sram_scan:"):
+            print(line, flush=True)
+    if result.returncode != 0:
+        raise CheckError(f"vvp failed with exit code {result.returncode}, see {options.out}/vvp.log")
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith("sram_scan: total ")]
+    if len(verdicts) != 1:
+        raise CheckError("the testbench printed no verdict")
+    say(f"SRAM wrappers through a shift: {verdicts[0].split()[-1]}, {time.time() - started:.0f} s")
+    return verdicts[0] == "sram_scan: total PASS"
 
 
 def main():
@@ -468,7 +625,22 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out")
+    parser.add_argument("--rtl", action="store_true",
+                        help="shift the RTL of the SRAM wrappers with random write enables instead of a netlist")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
+                        help="with --rtl, compile COPY in place of the wrapper file RTL")
     options = parser.parse_args()
+
+    # Check the SRAM wrappers alone
+    if options.rtl:
+        options.out = options.out or "build/scan_sim/sram_rtl"
+        try:
+            passed = run_rtl(options)
+        except (CheckError, liberty_models.ModelError, subprocess.TimeoutExpired, OSError, ValueError) as error:
+            say(f"error: {error}")
+            say("total FAIL: the check could not run")
+            return 1
+        return 0 if passed else 1
 
     # Fill in each level's defaults
     if options.top == "dvs_top":
