@@ -182,9 +182,13 @@ check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 
 # Well taps of both final layouts, through the tiles' own layouts at the top
 .PHONY: check-wells
+# The merge check holds the tile cell inside the top's GDS to the tile's own
+# layout, every row of both levels to being filled, and every n-well of the
+# top's own rows to a tap.
 check-wells: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
 	$(PYTHON_EXE) tools/well_taps.py $(TILE)/final/dvs_tile.gds
 	$(PYTHON_EXE) tools/well_taps.py $(TOP)/final/dvs_top.gds
+	$(PYTHON_EXE) tools/gds_merge_check.py --work build/checks/gds_merge
 
 # Flop cycles gated off on the sustained workload
 check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb

@@ -144,12 +144,14 @@ $(TOP)/final/dvs_top.odb: $(TOP)/vt/dvs_top.odb flow/scripts/final.tcl $(TOP_BAC
 
 # Stream the top with the tiles' layouts
 # The fakeram SRAMs are abstracts with no layout, so their cells stay empty.
-$(TOP)/final/dvs_top.gds: $(TOP)/final/dvs_top.odb $(TILE)/final/dvs_tile.gds
+# stream_top.py reads the tile's GDS without adding its copies of the kit's
+# cells and vias to the top's own.
+$(TOP)/final/dvs_top.gds: $(TOP)/final/dvs_top.odb $(TILE)/final/dvs_tile.gds flow/scripts/stream_top.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
 	  --lef-files $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(TOP_KIT)/lef/fakeram7_256x32.lef $(TOP_KIT)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)
-	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=dvs_top -rd in_def=$(@D)/dvs_top.def \
-	  -rd in_files="$(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/final/dvs_tile.gds" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	klayout -zz -rd design_name=dvs_top -rd in_def=$(@D)/dvs_top.def -rd tech_file=$(@D)/klayout.lyt \
+	  -rd cell_files="$(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd block_files=$(TILE)/final/dvs_tile.gds -rd allow_empty="fakeram.*" -rd out_file=$@ \
+	  -r flow/scripts/stream_top.py 2>&1 | tee $(@D)/gds.log
