@@ -180,6 +180,12 @@ check-reset:
 check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	FLAT_STA_OUT=build/checks/flat tclsh tools/flat_sta_run.tcl
 
+# Tile boundary paths in the views' timing and in flat timing, side by side
+.PHONY: check-boundary
+check-boundary: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb \
+  $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib
+	BOUNDARY_OUT=build/checks/boundary TILE_VIEWS=$(TOP_TILE_VIEWS) tclsh tools/boundary_compare_run.tcl
+
 # Well taps of both final layouts, through the tiles' own layouts at the top
 .PHONY: check-wells
 # The merge check holds the tile cell inside the top's GDS to the tile's own
@@ -209,4 +215,4 @@ signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
 
 signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
-	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-gating check-wells
+	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-gating check-wells
