@@ -7,8 +7,8 @@
 # driver of a net over the slew limit, and swaps the LVT and RVT ones to SLVT,
 # for up to three rounds. Then the LVT cells of hold-violating paths that lie
 # on no such setup path go to RVT. It keeps the swaps only where they reduce
-# the sum of the setup and hold misses and make neither of them nor slew and
-# capacitance worse; the
+# the sum of the setup misses against the margin and the hold misses, and
+# make neither of them nor slew and capacitance worse; the
 # database is then written in a session of its own, since extraction drops the
 # router's patch wires from the database in memory. Otherwise the input
 # passes through unchanged.
@@ -185,10 +185,17 @@ if {$hold < 0} {
     $hold_endpoints $slowed [expr {1e12 * $setup}] [expr {1e12 * $hold}] [electrical_violations]]
 }
 
+# Judge setup against the margin
+# Counted against zero, a database that met setup by less than the margin
+# had no miss to reduce, and the fourth pass dropped swaps that took its
+# worst setup from 4.3 to 20.6 ps.
 lassign [worst_slacks] setup_after hold_after
 set electrical_after [electrical_violations]
-if {[llength $swaps] > 0 && min($setup_after, 0) + min($hold_after, 0) > min($setup_before, 0) + min($hold_before, 0) &&
-    $setup_after >= min($setup_before, 0) && $hold_after >= min($hold_before, 0) && $electrical_after <= $electrical_before} {
+set floor [expr {1e-12 * $margin}]
+if {[llength $swaps] > 0 &&
+    min($setup_after - $floor, 0) + min($hold_after, 0) > min($setup_before - $floor, 0) + min($hold_before, 0) &&
+    $setup_after >= min($setup_before, $floor) && $hold_after >= min($hold_before, 0) &&
+    $electrical_after <= $electrical_before} {
   report_corners vt
   report_check_types -max_slew -max_capacitance -violators
   set file [open $reports/vt_swaps.tcl w]
