@@ -338,6 +338,9 @@ proc build_spine_trees {spine_y_um limit_um target_slew} {
     set inst [$block findInst $name]
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
+  # Connect the repeaters' supply pins first, since global_connect leaves
+  # the pins of a dont-touch instance alone
+  global_connect
   set_dont_touch [get_cells $spine_tree_cells]
   set_dont_touch [get_nets $tree_nets]
   set file [open $::spine_tree_report w]
