@@ -99,7 +99,7 @@ top-early: $(TOP)/place/dvs_top.odb $(TOP_TILE_TYPICAL)
 TOP_STAGE := SDC=constraints/dvs_top.func.sdc SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   CORNERS="slow fast" SETUP_MARGIN=15 HOLD_MARGIN=12 $(TOP_MACROS) \
   GLOBAL_ROUTE_ARGS=-resistance_aware SKIP_GLOBAL_REPAIR=1 DPL_MAX_DISPLACEMENT="65 40" \
-  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_SCAN_ENABLE=1
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_SCAN_ENABLE=1 SDC_ON_PARASITICS=1
 TOP_BACK_SCRIPTS := $(TOP_SCRIPTS) flow/scripts/report_corners.tcl constraints/dvs_top.func.sdc
 
 top-cts: $(TOP)/cts/dvs_top.odb

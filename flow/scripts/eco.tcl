@@ -17,6 +17,7 @@ proc time_extracted {spef} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
+  constraints_on_parasitics $spef
 }
 
 proc worst_slacks {} {

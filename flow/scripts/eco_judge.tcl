@@ -9,6 +9,7 @@ read_sdc $::env(SDC)
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(SPEF)
 }
+constraints_on_parasitics $::env(SPEF)
 
 # Write the worst slacks and the electrical count
 set setup 1.0

@@ -37,6 +37,7 @@ proc read_parasitics {spef} {
   }
 }
 read_parasitics $reports/vt_before.spef
+constraints_on_parasitics $reports/vt_before.spef
 
 proc worst_slacks {} {
   set setup 1.0

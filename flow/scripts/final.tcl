@@ -48,6 +48,7 @@ read_sdc $::env(SDC)
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
+constraints_on_parasitics $spef
 
 # Report extracted timing
 report_cell_mix final

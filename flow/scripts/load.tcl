@@ -51,6 +51,26 @@ if {[ord::get_db_block] ne "NULL"} {
   source $platform_dir/setRC.tcl
 }
 
+# Read the constraints again on the annotated parasitics, where the stage asks
+# at_mean_arrival takes as the port budgets' reference the register nearest
+# the mean clock arrival when the SDC is read, and sign-off reads its SPEF
+# first. Read on unannotated wires, the top's final stage took a register
+# 41 ps earlier than sign-off's, and sign-off read the input path from
+# ro_ready 31 ps worse than the flow. The SPEF is read once more after, since
+# a port load set after it is timed wrongly until it is read again.
+proc constraints_on_parasitics {spef} {
+  if {![info exists ::env(SDC_ON_PARASITICS)] || !$::env(SDC_ON_PARASITICS)} {
+    return
+  }
+  read_sdc $::env(SDC)
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  foreach name [array names ::clock_arrival::chosen] {
+    puts "port budgets count from [lindex [split $name ,] 1]"
+  }
+}
+
 # Print the cell mix, taps left out
 proc report_cell_mix {label} {
   set counts [dict create cells 0 buffers 0 inverters 0 flops 0 gates 0]
