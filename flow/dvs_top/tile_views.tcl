@@ -61,5 +61,45 @@ if {[info exists ::env(DATA_TRANSITION)]} {
 }
 
 # Write this corner's timing model
-report_clock_latency -digits 1
+# The latency report comes after the model, because a report ahead of it
+# left the tile constraints' 5 fF port load in the clock-to-output arcs
+# (14 ps at the slow corner).
 write_timing_model -library_name dvs_tile_$corners -cell_name dvs_tile $::env(OUTPUT)
+report_clock_latency -digits 1
+
+# Write each input's setup and hold shift under the tile's own derates
+# The model writer leaves out set_timing_derate, so the tile's internal clock
+# and data paths reached the top underated, about 19 ps optimistic for setup
+# and 10 ps for hold against flat timing. The shift of each input's worst
+# slack from underated to derated timing is added to its constraints.
+proc input_slacks {} {
+  set slacks [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set row {}
+    foreach delay {max min} {
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      lappend row [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : "none"}]
+    }
+    dict set slacks $name $row
+  }
+  return $slacks
+}
+set derated [input_slacks]
+unset_timing_derate
+set underated [input_slacks]
+set file [open $::env(OUTPUT).derates w]
+dict for {name row} $derated {
+  lassign $row setup hold
+  lassign [dict get $underated $name] free_setup free_hold
+  if {$setup eq "none" || $free_setup eq "none"} {
+    puts $file "$name none none"
+  } else {
+    puts $file [format "%s %.3f %.3f" $name [expr {$free_setup - $setup}] [expr {$free_hold - $hold}]]
+  }
+}
+close $file
+puts "views: derate shifts of [dict size $derated] inputs written to $::env(OUTPUT).derates"

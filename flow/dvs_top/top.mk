@@ -36,8 +36,10 @@ $(TOP_TILE_LEF): $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs
 	  $(OPENROAD) flow/dvs_top/tile_views.tcl 2>&1 | tee $@.log
 
 # Tabulate setup and hold against the data input transition
-# The model writer gives scalar checks only, so each corner is written once for
-# every table point and assembled by view_tables.py. Inputs are limited to the
+# The model writer gives scalar checks only, and leaves out the tile's own
+# derates, so each corner is written once for every table point, with each
+# input's slack shift under the derates beside it, and assembled by
+# view_tables.py. Inputs are limited to the
 # kit's 320 ps pin max_transition, so that repair and sign-off at the top see a
 # slow net into a tile. The clock is driven at the mean slew that the top's tree
 # gives at the tiles' clock pins in the final layout (22 to 60 ps at slow).
@@ -55,7 +57,8 @@ $(TOP_TILE_VIEWS)/dvs_tile_%.lib: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tc
 	    $(OPENROAD) flow/dvs_top/tile_views.tcl > $@.points/$$transition.log 2>&1; \
 	done
 	python3 flow/dvs_top/view_tables.py --max-transition $(TILE_MAX_TRANSITION) --output $@ \
-	  $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(transition)=$@.points/$(transition).lib) 2>&1 | tee $@.log
+	  $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(transition)=$@.points/$(transition).lib) \
+	  --derates $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(transition)=$@.points/$(transition).lib.derates) 2>&1 | tee $@.log
 
 $(TOP)/synth/dvs_top.synth.v: $(TOP_RTL) design.json flow/dvs_top/config.mk constraints/dvs_top.func.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 	$(ORFS) DESIGN_CONFIG=flow/dvs_top/config.mk WORK_HOME=$(TOP)/orfs TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \

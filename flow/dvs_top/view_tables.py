@@ -69,7 +69,33 @@ def scalar_value(text, where):
     return match.group(1)
 
 
-def assemble(points, max_transition):
+# Read one point's derate shifts: pin, setup shift, hold shift, in ps
+def read_shifts(path):
+    shifts = {}
+    try:
+        with open(path) as file:
+            lines = file.read().split("\n")
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            raise ViewError(f"{path}:{number}: unparsed line: {line}")
+        name, setup, hold = fields
+        if setup == "none" and hold == "none":
+            shifts[name] = None
+        elif NUMBER.match(setup) and NUMBER.match(hold):
+            shifts[name] = (float(setup), float(hold))
+        else:
+            raise ViewError(f"{path}:{number}: unparsed line: {line}")
+    if not shifts:
+        raise ViewError(f"{path}: no pins")
+    return shifts
+
+
+def assemble(points, max_transition, shift_tables=None):
     nominal, nominal_kinds = points[0][2], points[0][3]
     for transition, path, lines, _ in points[1:]:
         if len(lines) != len(nominal):
@@ -100,7 +126,15 @@ def assemble(points, max_transition):
                 if other[0] != "complex" or other[2] != "values" or other[1] != kind[1]:
                     raise ViewError(f"{path}:{index + 1}: expected constraint values, "
                                     f"found {lines[index].strip()}")
-                values.append(scalar_value(other[3], f"{path}:{index + 1}"))
+                value = scalar_value(other[3], f"{path}:{index + 1}")
+                shifts = shift_tables.get(transition) if shift_tables else None
+                if shifts is not None:
+                    name = pin.strip('"')
+                    if name not in shifts or shifts[name] is None:
+                        raise ViewError(f"{path}:{index + 1}: no derate shift for {name}")
+                    shift = shifts[name][0 if timing_type.startswith("setup_") else 1]
+                    value = f"{float(value) + shift:.5f}"
+                values.append(value)
             indent = kind[1]
             output.append(f'{indent}index_1("{indices}");')
             output.append(f'{indent}values("{", ".join(values)}");')
@@ -196,6 +230,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--max-transition", type=float, required=True,
                         help="input pin limit in the library's time unit")
+    parser.add_argument("--derates", nargs="*", default=[], metavar="TRANSITION=FILE",
+                        help="setup and hold shifts under the tile's derates, one file a point")
     parser.add_argument("points", nargs="+", metavar="TRANSITION=FILE",
                         help="model written at that data input transition")
     arguments = parser.parse_args()
@@ -216,7 +252,16 @@ def main():
             raise ViewError("maximum transition must be positive")
 
         # Write through a temporary file, so that a failed run leaves no view
-        output, tables, limited_pins = assemble(points, arguments.max_transition)
+        shift_tables = {}
+        for point in arguments.derates:
+            transition, separator, path = point.partition("=")
+            if not separator or not NUMBER.match(transition) or not path:
+                raise ViewError(f"bad derate point {point}, expected TRANSITION=FILE")
+            print(f"view_tables: reading derate shifts {path} at {transition} ps", flush=True)
+            shift_tables[float(transition)] = read_shifts(path)
+        if shift_tables and sorted(shift_tables) != transitions:
+            raise ViewError("derate shifts must be given for every table point")
+        output, tables, limited_pins = assemble(points, arguments.max_transition, shift_tables)
         output = supply_pins(output)
         temporary = arguments.output + ".tmp"
         with open(temporary, "w") as file:
