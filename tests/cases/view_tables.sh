@@ -12,6 +12,7 @@ point() {
   cat > "$1" <<LIB
 library (dvs_tile_${3:-slow}) {
   time_unit                      : "1ps";
+  nom_voltage                    : 0.63;
   lu_table_template(template_1) {
     variable_1 : total_output_net_capacitance;
     index_1("1.44000,  2.88000");
@@ -22,6 +23,14 @@ library (dvs_tile_${3:-slow}) {
       direction : input;
       clock : true;
       capacitance : 6.0;
+    }
+    pin("VSS") {
+      direction : input;
+      capacitance : 0.0000;
+    }
+    pin("VDD") {
+      direction : input;
+      capacitance : 0.0000;
     }
     pin("op_data[5]") {
       direction : input;
@@ -66,8 +75,23 @@ if ! grep -q 'values("-90.0, -30.0");' "$work/out.lib" || ! grep -q 'max_transit
   failures=$((failures + 1))
 fi
 
+# Shift the constraints by each point's derate file
+printf 'op_data[5] 27.5 26.0\n' > "$work/5.derates"
+printf 'op_data[5] 20.0 19.0\n' > "$work/320.derates"
+expect pass derates 5="$work/5.lib" 320="$work/320.lib" --derates 5="$work/5.derates" 320="$work/320.derates"
+if ! grep -q 'values("-62.50000, -10.00000");' "$work/out.lib" || ! grep -q 'pg_pin("VDD")' "$work/out.lib"; then
+  echo "view_tables test: derates: shifted table or supply pin missing from the output"
+  failures=$((failures + 1))
+fi
+
+# Give a derate file without the pin, and one with a broken line
+printf 'op_data[4] 20.0 19.0\n' > "$work/other.derates"
+expect fail derates_pin 5="$work/5.lib" 320="$work/320.lib" --derates 5="$work/5.derates" 320="$work/other.derates"
+printf 'op_data[5] 20.0\n' > "$work/short.derates"
+expect fail derates_line 5="$work/5.lib" 320="$work/320.lib" --derates 5="$work/5.derates" 320="$work/short.derates"
+
 # Cut the last point short
-head -n 20 "$work/320.lib" > "$work/cut.lib"
+head -n 28 "$work/320.lib" > "$work/cut.lib"
 expect fail truncated 5="$work/5.lib" 320="$work/cut.lib"
 
 # Leave a corner file out
