@@ -66,3 +66,14 @@ pass's flow), with an empty HOME, under ``nice`` while the top's sign-off run
 shared the cores. It passed in 851 s (14 min): lock N/A, design, bench
 (14 of 14), coverage and mutants at both levels, the early runs of both
 levels and the tile's floorplan check.
+
+Fourth pass of the top
+----------------------
+
+``.ci/run`` was run from a fresh clone of commit ``ae8fdea`` (the fourth
+pass's flow, with the tile views' derate tables), with an empty HOME and only
+PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, while two builds of the top
+shared the cores. It passed in 1,137 s (19 min): lock N/A, design, bench
+(14 of 14), coverage and mutants at both levels, the early runs of both
+levels and the tile's floorplan check. The top's synthesis there read tile
+views written from the placed tile, with their derate shifts.

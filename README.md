@@ -64,16 +64,18 @@ under it is generated.
 | `make bench` | `signoff run` of the testbench at the top level |
 | `make tile-place` | tile synthesis, floorplan, scan, power grid and placement |
 | `make tile-cts`, `make tile-route`, `make tile-eco`, `make tile-final` | the tile's clock tree, routing, repair on the routed database, fill, extraction, netlist and GDS |
-| `make top-views` | the tile's LEF and one Liberty view a corner, each in its own session, from the routed tile |
+| `make top-views` | the tile's LEF and one Liberty view a corner from the routed tile; each view's setup and hold are tabulated against the input transition, five sessions a corner, with the tile's derates added |
 | `make top-place` | the same as `tile-place` for the top level, with the tile as a macro |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make check-shares` | SLVT share and the share of flops behind global-enable clock gates |
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the same for the top, with the tiles and SRAMs as macros; at the top the repair on the routed database runs twice, then swaps the cells of near-critical paths to SLVT (and of hold-violating ones to RVT) without routing |
-| `make check-scan` | scan shift through every chain of both final netlists (Icarus) |
+| `make check-scan` | scan shift through every chain of both final netlists, with the SRAMs read back after the shift, and the SRAM wrappers' RTL through a shift (Icarus) |
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew |
-| `make check-gating` | flop cycles gated off on the sustained workload |
-| `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top |
+| `make check-boundary` | the ten worst tile boundary paths in the top's timing on the tile views and in flat timing, side by side |
+| `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
+| `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, and their check |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, and the project's own checks (outside CI). From a clean clone of the second pass (`4f094da`) `make -j3 signoff` took 3 hours 35 minutes; the tile's run passed and the top's failed its record check, because its repair stage came out differently (`runs/make-signoff.rst`) |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
