@@ -40,4 +40,15 @@ top, third pass, routed     eco          -65.4       -249   -1.7 fast   -       
 top, third pass             vt swaps     +24.6       0      +3.7 fast   -          0           -           third-pass
 top, third pass, sign-off   final        +16.6       0      +3.7 fast   -          0           -           third-pass
 flat, third pass            final        -127.8      -570   +2.2 fast   -          -           -           third-pass
+top, 4th pass, 1st build    groute       -2.0        -5     -10.9 slow  0          -           -           fourth-pass
+top, 4th pass, 1st build    eco          +4.3        0      +3.2 fast   -          0           -           fourth-pass
+top, 4th pass, 1st build    sign-off     -10.8       -28    +3.2 fast   -          0           -           fourth-pass
+flat, 4th pass, 1st build   final        +17.3       0      -3.4 fast   -          -           -           fourth-pass
+top, fourth pass            cts          +16.4       0      +10.1 fast  -          -           -           fourth-pass
+top, fourth pass            groute       -14.0       -92    -23.4 slow  0          -           -           fourth-pass
+top, fourth pass, routed    eco          -28.0       -      +9.8 fast   -          0           -           fourth-pass
+top, fourth pass            eco2         +17.5       0      +9.4 fast   -          0           -           fourth-pass
+top, fourth pass            vt swaps     +20.4       0      +9.4 fast   -          0           -           fourth-pass
+top, fourth pass, sign-off  final        +17.5       0      +9.4 fast   -          0           -           fourth-pass
+flat, fourth pass           final        +17.3       0      +1.3 fast   -          -           -           fourth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

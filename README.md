@@ -12,20 +12,23 @@ block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
-signed off**: in its third pass it meets timing at every corner in the
-sign-off run (setup +16.6 ps at SS, hold +3.7 ps at FF, port skew and clock
-slew within their limits), and its whole run ends SIGNOFF OPEN, 27 checks
-passing, with 10 pins over the slew limit and the n-well item of LVS open
-(`runs/third-pass.rst`). The n-well item is a fault of the sign-off command,
-which does not see the taps inside the tiles' layouts, so the project's own
-`make check-wells` stands in for it. Flat timing of the whole hierarchy
-disagrees with the sign-off run's timing on the tile views: one operand bus
-net reaches four tiles through a single buffer with 1.08 ns of slew at the
-tile pins, and flat timing misses setup by 127.8 ps there. Open items are
-listed in `signoff/pending`. The RTL is frozen (commit `e954271`, see the
-specification's *Tile outline*); two changes after freeze, each with its
-reason in its commit message, copied the pair scheduler's select registers
-and made that code readable to Icarus.
+signed off**: in its fourth pass its whole run ends SIGNOFF OPEN, 28 checks
+passing (setup +17.5 ps at SS, hold +9.4 ps at FF, no slew pin, IR 1.43%),
+with only the n-well item of LVS open (`runs/fourth-pass.rst`). That item is
+a fault of the sign-off command, which counts only the top database's taps
+and not those inside the tiles' layouts. The project's own `make
+check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
+cause in the project. Flat timing of the whole hierarchy meets setup
+(+17.3 ps) and hold (+1.3 ps at FF) in both modes and corners. The operand
+bus and the spine's controls reach the tiles through scripted repeater
+trees, and the tile views carry slew limits, transition-dependent setup and
+hold, and the tile's own derates. Open items are listed in
+`signoff/pending`. The RTL is frozen (commit `e954271`, see the
+specification's *Tile outline*); four changes after freeze, each with its
+reason in its commit message and in the design review, copied the pair
+scheduler's select registers, made that code readable to Icarus, held the
+SRAMs' write enables off in scan shift, and tied the operand line's unread
+index field.
 
 ## Targets and results
 
@@ -34,21 +37,21 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +16.6 ps at SS (`cand_orbit` into the sequencer), hold +3.7 ps at FF, every mode and corner | top sign-off run, SIGNOFF OPEN (`runs/third-pass.rst`) |
-| Flat timing, whole hierarchy | no violation | setup -127.8 ps at SS (14 endpoints; the five worst are `op_data[5]` and `op_data[1]` into the tiles), hold +2.2 ps at FF; clock skew 169.3 ps over 563.7 to 733.1 ps of insertion | `make check-flat` on the third pass (`runs/third-pass.rst`) |
+| Clock period, top | 891 ps | setup +17.5 ps at SS, hold +9.4 ps at FF, every mode and corner; port skew 43.7 ps (limit 44.55) | top sign-off run, SIGNOFF OPEN (`runs/fourth-pass.rst`) |
+| Flat timing, whole hierarchy | no violation | setup +17.3 ps at SS, hold +1.3 ps at FF, both modes; clock skew 161.9 ps over 523.8 to 685.6 ps of insertion | `make check-flat` on the fourth pass (`runs/fourth-pass.rst`) |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
-| Top's own logic | about 16,000 cells | 19,704 cells | top synthesis (`runs/second-pass.rst`) |
-| Tile outline | 62% utilization of the frozen netlist | core 104.922 x 69.930 um, die 107.082 x 72.090 um; 66.6% used after routing | tile sign-off run |
+| Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
+| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.4% of the tile's cells, 0.3% of the top's (after the swap stage) | cell counts of the final databases (`runs/third-pass.rst`) |
-| Flops behind global-enable gates | at least 85% | 94.3% of 34,879 flops (netlist); 70.8% of flop cycles gated off on the workload | `make check-shares`, `make check-gating` |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.46% at 108.8 mW | tile and top sign-off runs (`runs/third-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains pass on the final netlists | `make check-scan` on the third pass |
+| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.5% of the top's after the swap stage | `make check-shares`; the top's final cell counts (`runs/fourth-pass.rst`) |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth pass (`runs/clock-gating.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.43% at 108.8 mW | tile and top sign-off runs (`runs/fourth-pass.rst`) |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the fourth pass |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
-| Well taps | every n-well piece | tile 130 of 130, top 1,449 of 1,449 | `make check-wells` on the third pass |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | tile and top sign-off runs |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth pass (`runs/wells.rst`) |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
 ## Using the repository
 
@@ -76,7 +79,7 @@ under it is generated.
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, and their check |
-| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, and the project's own checks (outside CI). From a clean clone of the second pass (`4f094da`) `make -j3 signoff` took 3 hours 35 minutes; the tile's run passed and the top's failed its record check, because its repair stage came out differently (`runs/make-signoff.rst`) |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clone's run of the fourth pass is recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
 clone with an empty HOME it took 17 to 20 minutes on this machine while other
