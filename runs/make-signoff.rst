@@ -51,3 +51,29 @@ top sign-off run          66 min      with ``-j 4``, beside the project's checks
                                       and the third pass
 own checks                about 20    beside the top's sign-off run
 ========================  ==========  ==========================================
+
+Fourth pass
+-----------
+
+``make -j3 signoff`` was started at 00:44:58 UTC under ``/usr/bin/time`` in a
+fresh clone of ``ae8fdea`` (the fourth pass's final flow), with an empty
+build folder of its own and every stage on 8 threads, while the working
+tree's final build and its checks shared the cores.
+
+- The tile came out byte for byte the same as the working tree's (final DEF
+  and netlist; the SPEF differs in its date line alone), as did the three
+  tile views, and ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF
+  PASS**, 27 checks.
+- The top's placed and routed databases were byte for byte the same as the
+  final build's, and its first repair stage read the same figures (setup
+  -28.3 ps, hold -44.3 ps, 29 slew pins before the repair).
+- At 03:09:20, 2 h 24 min in, the kernel killed that repair stage (exit 137)
+  while the working tree's sign-off run and checks held most of the
+  machine's memory. The same command was started again in the same clone at
+  03:27:14, and make went on from the repair stage.
+- Before the top's sign-off step, the clone's ``runs/signoff.csv`` and
+  ``signoff/pending`` were replaced by those of ``3e31076``, which records
+  the final build's figures and closes the electrical and flat timing rows;
+  no build input changed.
+
+The second invocation had not finished when this record was written.

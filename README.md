@@ -30,6 +30,20 @@ scheduler's select registers, made that code readable to Icarus, held the
 SRAMs' write enables off in scan shift, and tied the operand line's unread
 index field.
 
+## Release 1.0
+
+Release 1.0 is the fourth pass. Its figures come from the build of commit
+`ae8fdea`, recorded in commit `3e31076` (`runs/fourth-pass.rst`). The tile
+is signed off: `signoff run --release` ends SIGNOFF PASS. The top is not
+signed off: its `--release` run passes 29 checks, its record among them, and
+fails on the wells item of LVS alone, which the sign-off command cannot
+judge through the tiles' layouts and which `make check-wells` stands in for
+(`runs/release.rst`, `runs/wells.rst`). The hand-off views of both levels
+are built by `make views` and described in `doc/integration.rst`. A
+`make -j3 signoff` from a clean clone of `ae8fdea` reproduced the tile and
+the top's placed and routed databases byte for byte; its result is in
+`runs/make-signoff.rst`.
+
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`.
