@@ -76,4 +76,9 @@ tree's final build and its checks shared the cores.
   the final build's figures and closes the electrical and flat timing rows;
   no build input changed.
 
-The second invocation had not finished when this record was written.
+- The second invocation's repair rounds and swap stage read the same
+  figures as the final build (setup -28.0 then +17.5 ps, hold +9.4 ps at FF,
+  37 SLVT swaps), and the top's final netlist and DEF came out byte for byte
+  the same as the final build's; its GDS differs in the header's date.
+- The top's sign-off run had passed lock, electrical, coverage, slack,
+  corners and grid when this record was written, and had not ended.
