@@ -80,5 +80,12 @@ tree's final build and its checks shared the cores.
   figures as the final build (setup -28.0 then +17.5 ps, hold +9.4 ps at FF,
   37 SLVT swaps), and the top's final netlist and DEF came out byte for byte
   the same as the final build's; its GDS differs in the header's date.
-- The top's sign-off run had passed lock, electrical, coverage, slack,
-  corners and grid when this record was written, and had not ended.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its ``tool:`` row alone, and its ``record``
+  check passed 18 of 18: the clean build repeated the recorded figures
+  (setup +17.5 ps at SS, hold +9.4 ps at FF, 108.81 mW). The second
+  invocation's sign-off run ended at about 05:21 UTC, so the whole took
+  about 4 h 36 min of wall clock with the 18 minutes between the two
+  invocations.
+- The project's checks and the hand-off views were still running in the
+  clone when this record was written; their results are not part of it.

@@ -40,9 +40,11 @@ fails on the wells item of LVS alone, which the sign-off command cannot
 judge through the tiles' layouts and which `make check-wells` stands in for
 (`runs/release.rst`, `runs/wells.rst`). The hand-off views of both levels
 are built by `make views` and described in `doc/integration.rst`. A
-`make -j3 signoff` from a clean clone of `ae8fdea` reproduced the tile and
-the top's placed and routed databases byte for byte; its result is in
-`runs/make-signoff.rst`.
+`make -j3 signoff` from a clean clone of `ae8fdea` rebuilt both levels to
+the same netlists and DEFs byte for byte and ended with the tile SIGNOFF
+PASS and the top SIGNOFF OPEN (only the wells row), both record checks
+passing; it was killed once by the kernel in the top's repair stage and
+resumed, and took about 4 h 36 min (`runs/make-signoff.rst`).
 
 ## Targets and results
 
