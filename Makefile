@@ -186,6 +186,20 @@ check-boundary: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb \
   $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib
 	BOUNDARY_OUT=build/checks/boundary TILE_VIEWS=$(TOP_TILE_VIEWS) tclsh tools/boundary_compare_run.tcl
 
+# The tile views' clock-to-output arcs against the tile's earliest and latest
+# paths under the top's derates, at each corner's clock transition
+.PHONY: check-view-arcs
+VIEW_ARC_CORNERS := slow typical fast
+check-view-arcs: $(TILE)/final/dvs_tile.odb $(foreach c,$(VIEW_ARC_CORNERS),$(TOP_TILE_VIEWS)/dvs_tile_$(c).lib)
+	mkdir -p build/checks/view_arcs
+	pids=""; $(foreach c,$(VIEW_ARC_CORNERS),CORNER=$(c) CLOCK_TRANSITION=$(TILE_CLOCK_TRANSITION_$(c)) \
+	  OUTPUT=build/checks/view_arcs/$(c).paths.tsv sta -no_init -no_splash -threads 1 -exit tools/view_arcs.tcl \
+	  > build/checks/view_arcs/$(c).log 2>&1 & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "VIEW ARCS ERROR\|^view arcs" build/checks/view_arcs/*.log; exit $$status
+	python3 tools/view_arcs.py --out build/checks/view_arcs --sdc constraints/dvs_top.func.sdc \
+	  $(foreach c,$(VIEW_ARC_CORNERS),$(c)=$(TOP_TILE_VIEWS)/dvs_tile_$(c).lib:build/checks/view_arcs/$(c).paths.tsv)
+
 # Well taps of both final layouts, through the tiles' own layouts at the top
 .PHONY: check-wells
 # The merge check holds the tile cell inside the top's GDS to the tile's own
@@ -215,4 +229,4 @@ signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
 
 signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
-	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-gating check-wells
+	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells

@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Check the tile views' clock-to-output arcs against the tile's own paths.
+
+Usage: view_arcs.py --out DIR --sdc TOP.sdc CORNER=VIEW.lib:PATHS.tsv ...
+
+For each corner, VIEW.lib is the tile's Liberty view and PATHS.tsv the
+earliest and latest underated arrival of each edge at each output, written by
+tools/view_arcs.tcl at the first load point of the view's tables. A view has
+one arc per output and edge, which the top times under its derates for setup
+and for hold alike, while flat timing derates the tile's own paths:
+
+  the top reads       early_tile * arc   and   late_tile * arc
+  flat timing reads   early * earliest   and   late * latest
+
+early and late are the top's global cell derates, early_tile and late_tile
+those that TOP.sdc gives the tile's cell (the global ones where it gives
+none). An arc is covered when the top reads it no later than flat timing for
+hold and no earlier for setup. DIR/CORNER.tsv lists every arc with both
+margins, DIR/summary.txt the smallest per corner. The check fails when an arc
+is not covered, when a file is missing or cannot be parsed, when an output
+lacks its arc or its paths, or when the view's first load point differs from
+the paths' load.
+"""
+
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+TOLERANCE = 0.05  # ps, the rounding of the path figures
+
+
+class ArcError(Exception):
+    pass
+
+
+def numbers(text, where):
+    try:
+        return [float(x) for x in text.replace('"', "").split(",") if x.strip()]
+    except ValueError as error:
+        raise ArcError(f"{where}: unparsed numbers {text!r}") from error
+
+
+def read_view(path):
+    """Return {template: first index}, {(output, edge): (template, first value)}."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ArcError(f"{path}: {error}") from error
+    templates = {}
+    arcs = {}
+    pin = None
+    direction = None
+    related = None
+    timing_type = None
+    table = None
+    template = None
+    current_template = None
+    depth = 0
+    pin_depth = None
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        text = line.strip()
+        match = re.match(r"lu_table_template\((\w+)\)\s*\{", text)
+        if match:
+            current_template = match.group(1)
+        match = re.match(r'pin\("?([^")]+)"?\)\s*\{', text)
+        if match:
+            pin, direction, pin_depth = match.group(1), None, depth
+        match = re.match(r"direction\s*:\s*(\w+)", text)
+        if match and pin is not None:
+            direction = match.group(1)
+        if text.startswith("timing()"):
+            related, timing_type = None, None
+        match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', text)
+        if match:
+            related = match.group(1)
+        match = re.match(r"timing_type\s*:\s*(\w+)", text)
+        if match:
+            timing_type = match.group(1)
+        match = re.match(r"cell_(rise|fall)\((\w+)\)\s*\{", text)
+        if match:
+            table, template = match.group(1), match.group(2)
+        match = re.match(r"index_1\((.*)\)\s*;", text)
+        if match and current_template is not None and table is None:
+            templates[current_template] = numbers(match.group(1), where)[0]
+        match = re.match(r"values\((.*)\)\s*;", text)
+        if match and table is not None:
+            if (pin is not None and direction == "output" and related == "clk"
+                    and timing_type == "rising_edge"):
+                key = (pin, table)
+                if key in arcs:
+                    raise ArcError(f"{where}: second {table} arc for {pin}")
+                arcs[key] = (template, numbers(match.group(1), where)[0])
+            table = None
+        depth += line.count("{") - line.count("}")
+        if depth < 0:
+            raise ArcError(f"{where}: unbalanced braces")
+        if current_template is not None and depth <= 1 and "}" in line:
+            current_template = None
+        if pin is not None and pin_depth is not None and depth <= pin_depth:
+            pin, pin_depth = None, None
+    if depth != 0:
+        raise ArcError(f"{path}: unbalanced braces at the end")
+    return templates, arcs
+
+
+def read_derates(path):
+    """Return the global and the tile's early and late cell derates of an SDC."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ArcError(f"{path}: {error}") from error
+    found = {}
+    tile_cells = False
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if re.fullmatch(r"set tile_cells \[get_lib_cells -quiet \*/dvs_tile\]", text):
+            tile_cells = True
+        if not text.startswith("set_timing_derate") or "-cell_delay" not in text:
+            continue
+        match = re.fullmatch(r"set_timing_derate -(early|late) (\d+(?:\.\d*)?) -cell_delay(?: (.*))?", text)
+        if not match:
+            raise ArcError(f"{path}:{number}: unparsed derate {text!r}")
+        side, value, objects = match.group(1), float(match.group(2)), match.group(3)
+        if objects is None:
+            scope = "global"
+        elif objects == "$tile_cells":
+            if not tile_cells:
+                raise ArcError(f"{path}:{number}: $tile_cells used before it is set")
+            scope = "tile"
+        elif "dvs_tile" in objects:
+            raise ArcError(f"{path}:{number}: tile derate on {objects!r}, expected $tile_cells")
+        else:
+            continue
+        if (scope, side) in found:
+            raise ArcError(f"{path}:{number}: second {scope} {side} cell derate")
+        found[(scope, side)] = value
+    for side in ("early", "late"):
+        if ("global", side) not in found:
+            raise ArcError(f"{path}: no global {side} cell derate")
+    return {side: (found[("global", side)], found.get(("tile", side), found[("global", side)]))
+            for side in ("early", "late")}
+
+
+def read_paths(path):
+    rows = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ArcError(f"{path}: {error}") from error
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in ("rise", "fall"):
+            raise ArcError(f"{path}:{number}: unparsed line {line!r}")
+        try:
+            earliest, latest = float(fields[2]), float(fields[3])
+        except ValueError as error:
+            raise ArcError(f"{path}:{number}: unparsed line {line!r}") from error
+        rows[(fields[0], fields[1])] = (earliest, latest)
+    if not rows:
+        raise ArcError(f"{path}: no paths")
+    return rows
+
+
+def compare(corner, lib, tsv, load, derates, out):
+    templates, arcs = read_view(lib)
+    paths = read_paths(tsv)
+    early, early_tile = derates["early"]
+    late, late_tile = derates["late"]
+    table = []
+    for key in sorted(paths):
+        if key not in arcs:
+            raise ArcError(f"{lib}: no clock-to-output {key[1]} arc for {key[0]}")
+        template, arc = arcs[key]
+        if template not in templates:
+            raise ArcError(f"{lib}: template {template} of {key[0]} not found")
+        if abs(templates[template] - load) > 1e-3:
+            raise ArcError(f"{lib}: first load point {templates[template]} fF, the paths were timed at {load} fF")
+        earliest, latest = paths[key]
+        hold_margin = early * earliest - early_tile * arc
+        setup_margin = late_tile * arc - late * latest
+        table.append((key[0], key[1], arc, earliest, latest, hold_margin, setup_margin))
+    extra = sorted(set(arcs) - set(paths))
+    if extra:
+        listed = ", ".join(f"{name} {edge}" for name, edge in extra[:5])
+        raise ArcError(f"{tsv}: {len(extra)} arcs of the view have no paths: {listed}")
+    with open(out / f"{corner}.tsv", "w") as file:
+        file.write("output\tedge\tview_arc_ps\tearliest_ps\tlatest_ps\thold_margin_ps\tsetup_margin_ps\n")
+        for row in table:
+            file.write("\t".join([row[0], row[1]] + [f"{x:.2f}" for x in row[2:]]) + "\n")
+    spread = [row[4] - row[3] for row in table]
+    hold = min(table, key=lambda row: row[5])
+    setup = min(table, key=lambda row: row[6])
+    misses = [row for row in table if row[5] < -TOLERANCE or row[6] < -TOLERANCE]
+    text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs at {load} fF, tile derates "
+            f"{early_tile:g} early and {late_tile:g} late against {early:g} and {late:g}\n"
+            f"  latest minus earliest path: median {statistics.median(spread):.1f}, "
+            f"{min(spread):.1f} to {max(spread):.1f} ps\n"
+            f"  hold margin (flat minus view): smallest {hold[5]:.1f} ps ({hold[0]} {hold[1]}), "
+            f"median {statistics.median(row[5] for row in table):.1f} ps\n"
+            f"  setup margin (view minus flat): smallest {setup[6]:.1f} ps ({setup[0]} {setup[1]}), "
+            f"median {statistics.median(row[6] for row in table):.1f} ps\n"
+            f"  {len(misses)} arcs not covered\n")
+    return text, len(misses)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", required=True, help="the top's constraints")
+    parser.add_argument("--load", type=float, default=1.44)
+    parser.add_argument("pairs", nargs="+", help="CORNER=VIEW.lib:PATHS.tsv")
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    summary = []
+    misses = 0
+    try:
+        derates = read_derates(args.sdc)
+        for pair in args.pairs:
+            match = re.fullmatch(r"(\w+)=([^:]+):(.+)", pair)
+            if not match:
+                raise ArcError(f"unparsed argument {pair!r}")
+            text, count = compare(match.group(1), match.group(2), match.group(3), args.load, derates, out)
+            summary.append(text)
+            misses += count
+    except ArcError as error:
+        print(f"VIEW ARCS ERROR: {error}", file=sys.stderr)
+        return 1
+    text = "".join(summary)
+    verdict = (f"VIEW ARCS FAIL: {misses} arcs read better in the views than in flat timing\n"
+               if misses else "VIEW ARCS PASS: every arc covered at every corner\n")
+    (out / "summary.txt").write_text(text + verdict)
+    print(text + verdict, end="")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
