@@ -27,7 +27,7 @@ TILE_VIEW_CHECK := --design dvs_tile --pin-layers M5 --pin-edges north --blocked
 TOP_VIEW_CHECK := --design dvs_top --pin-layers M4 M5 --pin-edges west east south --blocked-layers M1-M9 \
   --empty-cells "fakeram*"
 
-views: views-tile views-top
+views: views-tile views-top report-handoff-arcs
 
 views-tile: $(TILE_HANDOFF_FILES) tools/check_views.py
 	$(PYTHON_EXE) tools/check_views.py $(TILE_HANDOFF) $(TILE_VIEW_CHECK) 2>&1 | tee $(TILE_HANDOFF)/check.log
@@ -93,6 +93,23 @@ $(TOP_HANDOFF)/dvs_top_%.lib: $(TOP)/final/dvs_top.odb $(TOP_TILE_VIEWS)/dvs_til
 	  MACRO_LIBS_$(shell echo $* | tr a-z A-Z)="$(VIEW_MACRO_LIBS)" \
 	  $(VIEW_OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(@D)/logs/$(notdir $@).log
 	python3 flow/scripts/view_limits.py $@ --corner $*
+
+# Report the derates that the top's clock-to-output arcs need in a parent
+# Each view gives an output one arc, at the top's latest path, and a parent
+# times it for hold and setup alike. tools/view_arcs_top.tcl times the top's
+# earliest and latest paths as its views are written, one corner a session,
+# and tools/view_arcs.py reports the cell derates that cover every arc under a
+# parent's 0.95 and 1.05 (the integration notes, Known limits).
+.PHONY: report-handoff-arcs
+report-handoff-arcs: $(VIEW_CORNERS:%=$(TOP_HANDOFF)/dvs_top_%.lib) tools/view_arcs_top.tcl tools/view_arcs.py
+	mkdir -p $(TOP_HANDOFF)/arcs
+	$(foreach c,$(VIEW_CORNERS),INPUT=$(TOP)/final/dvs_top.odb SPEF=$(TOP)/final/dvs_top.spef SDC=constraints/dvs_top.func.sdc \
+	  CORNERS=$(c) MACRO_LIBS_$(shell echo $(c) | tr a-z A-Z)="$(TOP_KIT)/lib/NLDM/fakeram7_256x32.lib \
+	  $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_TILE_VIEWS)/dvs_tile_$(c).lib" OUTPUT=$(TOP_HANDOFF)/arcs/$(c).paths.tsv \
+	  $(VIEW_OPENROAD) tools/view_arcs_top.tcl > $(TOP_HANDOFF)/arcs/$(c).log 2>&1 \
+	  || { tail -n 5 $(TOP_HANDOFF)/arcs/$(c).log; exit 1; }; tail -n 1 $(TOP_HANDOFF)/arcs/$(c).log;)
+	python3 tools/view_arcs.py --out $(TOP_HANDOFF)/arcs --parent 0.95 1.05 \
+	  $(foreach c,$(VIEW_CORNERS),$(c)=$(TOP_HANDOFF)/dvs_top_$(c).lib:$(TOP_HANDOFF)/arcs/$(c).paths.tsv)
 
 # Run the check on views spoiled on purpose
 check-views-cases: views-top

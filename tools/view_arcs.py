@@ -2,27 +2,35 @@
 """Check the tile views' clock-to-output arcs against the tile's own paths.
 
 Usage: view_arcs.py --out DIR --sdc TOP.sdc CORNER=VIEW.lib:PATHS.tsv ...
+       view_arcs.py --out DIR --parent EARLY LATE CORNER=VIEW.lib:PATHS.tsv ...
 
 For each corner, VIEW.lib is the tile's Liberty view and PATHS.tsv the
-earliest and latest underated arrival of each edge at each output, written by
-tools/view_arcs.tcl at the first load point of the view's tables. A view has
-one arc per output and edge, which the top times under its derates for setup
-and for hold alike, while flat timing derates the tile's own paths:
+earliest and latest arrival of each edge at each output under the tile's own
+derates, as flat timing derates them, written by tools/view_arcs.tcl at the
+first load point of the view's tables. A view has one arc per output and
+edge, which the top times under its derates for setup and for hold alike:
 
   the top reads       early_tile * arc   and   late_tile * arc
-  flat timing reads   early * earliest   and   late * latest
+  flat timing reads   earliest           and   latest
 
-early and late are the top's global cell derates, early_tile and late_tile
-those that TOP.sdc gives the tile's cell (the global ones where it gives
-none). An arc is covered when the top reads it no later than flat timing for
-hold and no earlier for setup. DIR/CORNER.tsv lists every arc with both
-margins, DIR/summary.txt the smallest per corner. The check fails when an arc
-is not covered, when a file is missing or cannot be parsed, when an output
-lacks its arc or its paths, or when the view's first load point differs from
-the paths' load.
+early_tile and late_tile are the cell derates that TOP.sdc gives the tile's
+cell, or its global ones where it gives none. An arc is covered when the top
+reads it no later than flat timing for hold and no earlier for setup.
+DIR/CORNER.tsv lists every arc with both margins, DIR/summary.txt the
+smallest per corner. The check fails when an arc is not covered, when a file
+is missing or cannot be parsed, when an output lacks its arc or its paths,
+or when the view's first load point differs from the paths' load.
+
+With --parent EARLY LATE in place of --sdc, nothing is judged: for a level
+whose parent is not known (the top's hand-off views), the script reports how
+much better a parent timing with the global derates EARLY and LATE reads the
+arcs than this level's paths, and the cell derates that cover every arc (the
+smallest ratio of earliest path to arc, and the largest of latest path to
+arc).
 """
 
 import argparse
+import math
 import re
 import statistics
 import sys
@@ -164,11 +172,11 @@ def read_paths(path):
     return rows
 
 
-def compare(corner, lib, tsv, load, derates, out):
+def compare(corner, lib, tsv, load, derates, out, parent=False):
     templates, arcs = read_view(lib)
     paths = read_paths(tsv)
-    early, early_tile = derates["early"]
-    late, late_tile = derates["late"]
+    early_tile = derates["early"][1]
+    late_tile = derates["late"][1]
     table = []
     for key in sorted(paths):
         if key not in arcs:
@@ -179,8 +187,8 @@ def compare(corner, lib, tsv, load, derates, out):
         if abs(templates[template] - load) > 1e-3:
             raise ArcError(f"{lib}: first load point {templates[template]} fF, the paths were timed at {load} fF")
         earliest, latest = paths[key]
-        hold_margin = early * earliest - early_tile * arc
-        setup_margin = late_tile * arc - late * latest
+        hold_margin = earliest - early_tile * arc
+        setup_margin = late_tile * arc - latest
         table.append((key[0], key[1], arc, earliest, latest, hold_margin, setup_margin))
     extra = sorted(set(arcs) - set(paths))
     if extra:
@@ -195,7 +203,7 @@ def compare(corner, lib, tsv, load, derates, out):
     setup = min(table, key=lambda row: row[6])
     misses = [row for row in table if row[5] < -TOLERANCE or row[6] < -TOLERANCE]
     text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs at {load} fF, tile derates "
-            f"{early_tile:g} early and {late_tile:g} late against {early:g} and {late:g}\n"
+            f"{early_tile:g} early and {late_tile:g} late\n"
             f"  latest minus earliest path: median {statistics.median(spread):.1f}, "
             f"{min(spread):.1f} to {max(spread):.1f} ps\n"
             f"  hold margin (flat minus view): smallest {hold[5]:.1f} ps ({hold[0]} {hold[1]}), "
@@ -203,13 +211,27 @@ def compare(corner, lib, tsv, load, derates, out):
             f"  setup margin (view minus flat): smallest {setup[6]:.1f} ps ({setup[0]} {setup[1]}), "
             f"median {statistics.median(row[6] for row in table):.1f} ps\n"
             f"  {len(misses)} arcs not covered\n")
+    if parent:
+        early_needed = min(row[3] / row[2] for row in table)
+        late_needed = max(row[4] / row[2] for row in table)
+        text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs at {load} fF\n"
+                f"  latest minus earliest path: median {statistics.median(spread):.1f}, "
+                f"{min(spread):.1f} to {max(spread):.1f} ps\n"
+                f"  under a parent's {early_tile:g} and {late_tile:g}, hold reads up to {-hold[5]:.1f} ps "
+                f"({hold[0]} {hold[1]}) and setup up to {-setup[6]:.1f} ps better than this level's paths\n"
+                f"  cell derates that cover every arc: {math.floor(early_needed * 1000) / 1000:.3f} early, "
+                f"{math.ceil(late_needed * 1000) / 1000:.3f} late\n")
+        return text, 0
     return text, len(misses)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--sdc", required=True, help="the top's constraints")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--sdc", help="the top's constraints")
+    source.add_argument("--parent", nargs=2, type=float, metavar=("EARLY", "LATE"),
+                        help="report the derates that a parent with these global derates needs")
     parser.add_argument("--load", type=float, default=1.44)
     parser.add_argument("pairs", nargs="+", help="CORNER=VIEW.lib:PATHS.tsv")
     args = parser.parse_args()
@@ -218,18 +240,26 @@ def main():
     summary = []
     misses = 0
     try:
-        derates = read_derates(args.sdc)
+        if args.sdc:
+            derates = read_derates(args.sdc)
+        else:
+            derates = {"early": (args.parent[0], args.parent[0]), "late": (args.parent[1], args.parent[1])}
         for pair in args.pairs:
             match = re.fullmatch(r"(\w+)=([^:]+):(.+)", pair)
             if not match:
                 raise ArcError(f"unparsed argument {pair!r}")
-            text, count = compare(match.group(1), match.group(2), match.group(3), args.load, derates, out)
+            text, count = compare(match.group(1), match.group(2), match.group(3), args.load, derates, out,
+                                  parent=args.parent is not None)
             summary.append(text)
             misses += count
     except ArcError as error:
         print(f"VIEW ARCS ERROR: {error}", file=sys.stderr)
         return 1
     text = "".join(summary)
+    if args.parent:
+        (out / "summary.txt").write_text(text)
+        print(text, end="")
+        return 0
     verdict = (f"VIEW ARCS FAIL: {misses} arcs read better in the views than in flat timing\n"
                if misses else "VIEW ARCS PASS: every arc covered at every corner\n")
     (out / "summary.txt").write_text(text + verdict)

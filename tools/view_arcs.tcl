@@ -1,11 +1,12 @@
-# Tile alone: earliest and latest clock-to-output of every output, underated
+# Tile alone: earliest and latest clock-to-output of every output, derated
 
 # Usage: CORNER=fast CLOCK_TRANSITION=27 OUTPUT=file.tsv sta -no_init -exit tools/view_arcs.tcl
 # The tile's final netlist and SPEF are timed with the tile's functional
-# constraints, without set_driving_cell and without derates, as the views are
-# written, with the clock driven at CLOCK_TRANSITION ps and every output loaded
-# with LOAD fF (the first point of the views' load tables). For each output and
-# each edge the earliest and the latest arrival are written, one line each:
+# constraints without set_driving_cell, as the views are written, and under the
+# constraints' derates, as flat timing derates the tile's paths, with the clock
+# driven at CLOCK_TRANSITION ps and every output loaded with LOAD fF (the first
+# point of the views' load tables). For each output and each edge the earliest
+# and the latest arrival are written, one line each:
 #   output edge earliest latest
 # tools/view_arcs.py sets them beside the views' clock-to-output arcs.
 # TILE_NETLIST, TILE_SPEF and TILE_SDC override the final views.
@@ -85,7 +86,6 @@ run {read_sdc $copy}
 run {read_spef $spef}
 run {set_input_transition $::env(CLOCK_TRANSITION) [get_ports clk]}
 run {set_load $load [all_outputs]}
-run {unset_timing_derate}
 
 # Earliest and latest arrival of each edge at each output
 set out [open $::env(OUTPUT).tmp w]

@@ -65,6 +65,9 @@ expect() {
   else
     got=fail
   fi
+  if [ "$got" = "$want" ] && [ -n "${TEXT:-}" ] && ! grep -q "$TEXT" "$work/log"; then
+    got="$got without '$TEXT'"
+  fi
   if [ "$got" != "$want" ]; then
     echo "MISS $name: expected $want, got $got"
     cat "$work/log"
@@ -77,21 +80,21 @@ expect() {
 view 1.44000 "$work/good.lib"
 sdc "$work/global.sdc"
 sdc "$work/tile.sdc" 0.89 1.07
-printf 'res_valid\trise\t190.0\t202.0\nres_valid\tfall\t180.0\t191.0\n' > "$work/good.tsv"
-expect pass "tile derates cover the arcs" fast="$work/good.lib:$work/good.tsv"
-# hold: 0.95 * 190 - 0.89 * 200 = 2.50; setup: 1.07 * 200 - 1.05 * 202 = 1.90
-if ! grep -q "^res_valid	rise	200.00	190.00	202.00	2.50	1.90$" "$work/out/fast.tsv"; then
+printf 'res_valid\trise\t182.0\t211.0\nres_valid\tfall\t172.0\t200.0\n' > "$work/good.tsv"
+TEXT="VIEW ARCS PASS" expect pass "tile derates cover the arcs" fast="$work/good.lib:$work/good.tsv"
+# hold: 182 - 0.89 * 200 = 4.00; setup: 1.07 * 200 - 211 = 3.00
+if ! grep -q "^res_valid	rise	200.00	182.00	211.00	4.00	3.00$" "$work/out/fast.tsv"; then
   echo "MISS figures"
   cat "$work/out/fast.tsv"
   failures=$((failures + 1))
 else
   echo "ok   figures"
 fi
-SDC="$work/global.sdc" expect fail "global derates alone: hold not covered" fast="$work/good.lib:$work/good.tsv"
+SDC="$work/global.sdc" TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "global derates alone: hold not covered" fast="$work/good.lib:$work/good.tsv"
 sdc "$work/early.sdc" 0.93 1.07
-SDC="$work/early.sdc" expect fail "tile early derate too weak" fast="$work/good.lib:$work/good.tsv"
+SDC="$work/early.sdc" TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "tile early derate too weak" fast="$work/good.lib:$work/good.tsv"
 sdc "$work/late.sdc" 0.89 1.05
-SDC="$work/late.sdc" expect fail "tile late derate too weak" fast="$work/good.lib:$work/good.tsv"
+SDC="$work/late.sdc" TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "tile late derate too weak" fast="$work/good.lib:$work/good.tsv"
 sed 's/-early 0.95 -cell_delay$/-early 0.95 -cell_delay -clock/' "$work/tile.sdc" > "$work/odd.sdc"
 SDC="$work/odd.sdc" expect fail "unparsed derate line" fast="$work/good.lib:$work/good.tsv"
 grep -v "set tile_cells" "$work/tile.sdc" > "$work/unset.sdc"
@@ -99,6 +102,23 @@ SDC="$work/unset.sdc" expect fail "tile cells never set" fast="$work/good.lib:$w
 grep -v "^set_timing_derate -late" "$work/tile.sdc" > "$work/noglobal.sdc"
 SDC="$work/noglobal.sdc" expect fail "no global late derate" fast="$work/good.lib:$work/good.tsv"
 SDC="$work/none.sdc" expect fail "missing constraints" fast="$work/good.lib:$work/good.tsv"
+
+# Report the derates a parent needs, without judging
+if python3 tools/view_arcs.py --out "$work/parent" --parent 0.95 1.05 fast="$work/good.lib:$work/good.tsv" > "$work/log" 2>&1 \
+    && grep -q "cell derates that cover every arc: 0.905 early, 1.055 late" "$work/log"; then
+  echo "ok   parent derates"
+else
+  echo "MISS parent derates"
+  cat "$work/log"
+  failures=$((failures + 1))
+fi
+if python3 tools/view_arcs.py --out "$work/parent" --parent 0.95 1.05 --sdc "$work/tile.sdc" \
+    fast="$work/good.lib:$work/good.tsv" > "$work/log" 2>&1; then
+  echo "MISS parent and constraints together: expected fail"
+  failures=$((failures + 1))
+else
+  echo "ok   parent and constraints together (fail)"
+fi
 
 sed '/cell_fall/,/}/d' "$work/good.lib" > "$work/nofall.lib"
 expect fail "missing fall arc" fast="$work/nofall.lib:$work/good.tsv"
