@@ -223,3 +223,14 @@ Not checked
   not with the cells' LEF.
 - The doubled shapes are reported and not removed, so part a fails on the
   final layouts until the top's stream step is changed.
+
+Tried again
+-----------
+
+On 2026-12-21 the lvs group alone was run again on the fourth pass's final
+top (``signoff run signoff/dvs_top.toml --only lvs --out
+build/signoff-lvs-retry``, signoff 1.6d, 270 s): the same 1,040 n-well
+pieces, the first at (429.381, 129.06) um, with the same hint, and the six
+other lvs items passing (GDS wires and cells, devices, ports, shorts, 27,121
+nets without an open). Its notes still say that the tile is traced to its
+pins and not checked inside. The row stays a ``tool:`` row.

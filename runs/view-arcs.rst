@@ -1,0 +1,134 @@
+Tile views and flat timing at the boundary
+==========================================
+
+``make check-boundary`` on the fourth pass's final build read the paths out
+of the tiles up to 11.7 ps better for hold in the views' timing than in flat
+timing (median 7.1 ps at FF), and the cause was not analyzed then. These
+runs found it, on the same build (``ae8fdea``), in ``sta`` on one thread.
+
+One path read in both timings
+-----------------------------
+
+``u_tile_5/res_data[22]`` to ``u_sorter.g_capture[5].record[22]``, hold at
+FF in functional mode (``/var/cache`` scratch sessions of
+``tools/boundary_compare.tcl`` with ``report_checks -format
+full_clock_expanded``). The top's clock reaches the tile's ``clk`` pin at the
+same time in both (193.7 and 194.8 ps), and the capture side is the same to
+0.3 ps. The launch differs inside the tile:
+
+================================  ==============  ==============
+From the tile's ``clk`` to        Views (ps)      Flat (ps)
+the output pin
+================================  ==============  ==============
+derated arc or path               187.8           175.1
+arrival at ``res_data[22]``       381.5           369.9
+hold slack                        +12.0           +1.3
+================================  ==============  ==============
+
+Cause
+-----
+
+The view has one arc per output and edge. ``write_timing_model`` writes it
+at the tile's latest path, and the top times that one arc for hold as well
+as for setup, under its global derates (0.95 early, 1.05 late). Flat timing
+derates the tile's own paths instead, and the tile's earliest path is
+shorter than its latest: in the path above, the earliest path launches the
+register's other output edge and sees the pins' smaller capacitances, 10.2
+ps less than the latest underated (187.3 against 197.5 ps). So 0.95 x
+196.2 ps of arc against 0.95 x 187.3 ps of earliest path reads hold 8.5 ps
+better in the views, at the tables' first load; the path's own load (2.6 fF)
+and the top's clock slew at the pin make up the rest of the 11.6 ps.
+
+A second ``timing()`` group with the earliest path's values was tried by
+hand in a copy of the fast view: ``sta`` kept the first group for the
+earliest arrival as well (the path read the same 187.8 ps), so one view
+cannot carry both.
+
+The check
+---------
+
+``make check-view-arcs`` (``tools/view_arcs.tcl``, ``tools/view_arcs.py``)
+times the tile alone with its functional constraints less
+``set_driving_cell``, as the views are written, and with the constraints'
+derates, as flat timing derates the tile's paths, the clock at each corner's
+view transition (36, 30 and 27 ps) and every output at the tables' first
+load (1.44 fF). It sets each arc, under the cell derates that
+``constraints/dvs_top.func.sdc`` gives the tile, beside the tile's earliest
+and latest path for the same edge, and fails when the top would read an arc
+earlier than flat timing for hold or later for setup.
+``tests/cases/view_arcs.sh`` feeds it 19 small and broken inputs (derates
+that do not cover, missing arcs, paths or files, unparsed lines, a different
+load); each gave the expected status and reason.
+
+On the fourth pass's final build (``make check-view-arcs``, 22 s): **fail**,
+all 222 arcs (37 outputs, two edges, three corners) not covered. The spread
+is given underated here, as the cause above reads it:
+
+========  =====================  ===========================  ===========================
+Corner    Latest minus earliest  Hold, flat minus views       Setup, views minus flat
+          path, underated (ps)   (smallest, median; ps)       (smallest, median; ps)
+========  =====================  ===========================  ===========================
+SS        11.8 to 21.5           -17.9, -12.9                 -5.7, -2.5
+TT        8.2 to 14.4            -12.1, -8.6                  -3.8, -1.7
+FF        5.7 to 10.2            -8.7, -5.9                   -2.8, -1.3
+========  =====================  ===========================  ===========================
+
+The FF hold figures account for most of check-boundary's offsets out of the
+tiles (-11.7 to +19.8 ps, median -7.1); the rest lies in the top's clock
+slew at the tiles' pins against the views' 27 ps and in the loads. The
+paths into the tiles from a neighbouring tile's ``scan_out`` (the scan_in
+rows of check-boundary's hold table, down to -19.4 ps) start on these arcs
+too.
+
+What this means for the release
+-------------------------------
+
+Sign-off of the top times the tiles by their views, so its hold figure for
+paths out of the tiles is up to 8.7 ps (FF) and 17.9 ps (SS) better than
+flat timing, and setup up to 2.8 ps (FF) and 5.7 ps (SS) better. The release
+build's flat timing, which has no tile view, met both in every mode and
+corner (setup +17.3 ps at SS, hold +1.3 ps at FF and +14.0 ps at SS; runs in
+``fourth-pass.rst``). The check stays in ``make signoff``'s checks and fails
+on the release build.
+
+The top's hand-off models
+-------------------------
+
+The top's Liberty models (``make views``) come from the same model writer
+and carry the same single arc. ``make report-handoff-arcs``
+(``tools/view_arcs_top.tcl``, one corner a session, as the models are
+written, 81 s for three corners) times the top's own earliest and latest
+paths under its constraints' derates (the SRAMs' 0.90 and 1.10 included) on
+the release build, and reports how a parent with 0.95 and 1.05 would read
+the 306 outputs' arcs:
+
+========  =====================  ==================  ==================  ===================
+Corner    Latest minus earliest  Hold reads better   Setup reads better  Cell derates that
+          path, derated (ps)     by up to (ps)       by up to (ps)       cover every arc
+========  =====================  ==================  ==================  ===================
+SS        70.5 to 122.3          37.4 (pair_valid)   16.7 (scan_out[5])  0.896, 1.074
+TT        53.5 to 89.2           26.4 (pair_valid)   9.2                 0.901, 1.068
+FF        43.7 to 71.4           21.2 (pair_valid)   5.0                 0.904, 1.063
+========  =====================  ==================  ==================  ===================
+
+Hold is the larger gap, as in the tile, but setup is not covered either:
+the slow model's arc for ``scan_out[5]`` rising is 697.9 ps, and the top's
+latest path under its own derates 749.5 ps, more than a parent's 5% restores
+(``build/dvs_top/handoff/arcs/slow.tsv``). Why the model writer puts this
+arc so far below the latest path was not analyzed. The integration notes
+(*Known limits*) ask the parent to give the block's cell 0.896 early and
+1.074 late.
+
+The fix
+-------
+
+The tile's earliest path is 2.4 to 5.4% shorter than the arc at every
+corner, and its latest up to 1.5% longer. Derating the tile's cell by that
+spread in the top's constraints (0.89 early, that is 0.95 x 0.937, and 1.07
+late, 1.05 x 1.019) covers every arc: the same paths and views give hold
+margins of 3.1 ps or more and setup margins of 1.2 ps or more at every
+corner (``tools/view_arcs.py`` run by hand with those constraints). Flat
+timing has no tile cell, so the lines leave it unchanged. The top must be
+built again with these constraints, since its repair and sign-off then see
+less hold slack on the paths out of the tiles; that build is the fifth pass
+(below).

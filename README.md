@@ -92,9 +92,10 @@ under it is generated.
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew |
 | `make check-boundary` | the ten worst tile boundary paths in the top's timing on the tile views and in flat timing, side by side |
+| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build, `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, and their check |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clone's run of the fourth pass is recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
