@@ -47,7 +47,19 @@ placement spreads each stage's registers over about 100 um of the band
 (``line`` from x 136 to 264 um, ``px_round`` from 157 to 222 um), and the
 rounding adder of one stage then spans 62 um, from ``_22086_`` at x 159 um by
 the ``px_round`` registers to ``_22087_`` at x 221 um by ``line[24]``. The
-spread itself is left as it is in this pass. ``scan_en`` has a designed tree
+spread itself is left as it is in this pass. Area does not force it: the
+placed band from x 31 to 480 um holds 17,579 cells of 2,601 um2 in its
+8,122 um2, 32% (an ``openroad`` query of the placed database, run after the
+fourth pass), under the placer's 0.6 density target. The pipeline's ends are
+fixed 230 um apart, the table SRAMs' pins in the west head and the spine
+register placed by hand at the band's centre for the operand bus, and the
+wirelength-driven placer spreads the stages between them, each over about
+230 um divided by the number of stages. The data has to cross that distance
+in any placement, and spread over the stages it costs each stage a share of
+the wire rather than one stage all of it; the slew pins it caused are
+repaired (none at sign-off). Shortening it would take a floorplan that puts
+the tables and the spine register nearer each other, a change to the plan's
+floorplan that this pass did not make. ``scan_en`` has a designed tree
 now (a branch buffer for the top's flops nearest each tile column, hung on
 the column's repeater), and the repair after routing releases ``scan_en``
 from case analysis, so its fan-out is repaired too. Both builds of this pass
