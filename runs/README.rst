@@ -51,4 +51,11 @@ top, fourth pass            eco2         +17.5       0      +9.4 fast   -       
 top, fourth pass            vt swaps     +20.4       0      +9.4 fast   -          0           -           fourth-pass
 top, fourth pass, sign-off  final        +17.5       0      +9.4 fast   -          0           -           fourth-pass
 flat, fourth pass           final        +17.3       0      +1.3 fast   -          -           -           fourth-pass
+top, fifth pass             cts          +17.7       0      +9.4 fast   -          -           -           fifth-pass
+top, fifth pass             groute       -8.7        -9     -23.1 slow  0          -           -           fifth-pass
+top, fifth pass, routed     eco          +13.4       0      -10.8 fast  -          0           -           fifth-pass
+top, fifth pass             eco2         +19.6       0      +10.2 fast  -          0           -           fifth-pass
+top, fifth pass, sign-off   final        +20.1       0      +10.2 fast  -          0           -           fifth-pass
+top, clean run of 4th       final        +20.4       0      -0.8 fast   -          0           -           make-signoff
+flat, clean run of 4th      final        +17.3       0      -1.2 fast   -          -           -           make-signoff
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

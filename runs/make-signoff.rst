@@ -89,3 +89,46 @@ tree's final build and its checks shared the cores.
   invocations.
 - The project's checks and the hand-off views were still running in the
   clone when this record was written; their results are not part of it.
+
+Fourth pass, second clean run
+-----------------------------
+
+``make -j3 signoff`` was started again at 05:39:05 UTC on 2026-12-21 under
+``/usr/bin/time`` in a fresh clone of ``58ba2a9`` (the fourth pass's flow;
+only records changed after ``ae8fdea``), with an empty build folder of its
+own. It ran in one piece, 3 h 48 min, with a peak resident size of 16.6 GB,
+while the fifth pass's build (``fifth-pass.rst``) shared the cores. Make
+ended with exit status 2, because the top's sign-off run failed.
+
+- The tile came out byte for byte the same as recorded (final DEF and
+  netlist, the three views), and ``signoff run signoff/dvs_tile.toml``
+  ended **SIGNOFF PASS**, its record check 18 of 18.
+- The top's synthesis, floorplan, scan, grid and placement databases were
+  the same as recorded, byte for byte. Its clock tree database was not: the
+  stage's log agrees with the recorded one up to the mirroring pass at its
+  end, which mirrored 8,779 cells against 8,781. Runs of that stage alone
+  show that the pass gives a different result in each run
+  (``fifth-pass.rst``, *A stage that differs from run to run*).
+- From there the top went its own way: the first repair round read setup
+  -27.4 ps, hold -43.6 ps and 33 slew pins before (recorded: -28.3, -44.3,
+  29), and the last repair round left hold at -0.8 ps at FF. The final
+  extraction read setup +20.4 ps and hold +13.3 ps at SS, and -0.8 ps at FF.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF FAIL**: slack failed
+  on one endpoint, hold at FF by 0.841 ps in both modes, from
+  ``u_sorter.g_capture[5].record[12]`` to the scan input of
+  ``u_sorter.g_capture[1].record[21]``; lvs stayed open on its wells item;
+  the other 27 checks passed, the record check among them (18 of 18:
+  setup +17.3 ps, hold -0.84 ps, 108.81 mW, all within its tolerance).
+- Of the project's checks, the floorplan, shares, scan shift (36 of 36
+  chains, 5 of 5 SRAMs unchanged), reset, clock gating (91.1%), wells and
+  GDS merge checks passed, and both views checks passed. Flat timing
+  reported setup +17.3 ps at SS and hold -1.2 ps at FF in both modes, one
+  endpoint, and was then stopped by mistake before it ended: a ``pkill``
+  meant for the fifth pass's flat run matched this run's too. Check-boundary
+  ran (flat minus views medians +11.6, -1.2, +5.4 and -7.1 ps, as in the
+  recorded build).
+
+So the fourth pass's flow does not repeat its result from a clean clone:
+its top depends on a pass whose result changes from run to run, and its
+hold margin at FF (9.4 ps in the recorded build) did not cover the
+difference.
