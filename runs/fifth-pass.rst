@@ -65,11 +65,58 @@ wire length          302,754 um      302,934 um
 arc covered at every corner, the smallest hold margin 3.1 ps and the
 smallest setup margin 1.2 ps.
 
-Not run on the fifth pass: ``make check-flat`` (started, and stopped after
-four minutes so as not to run the machine out of memory beside the clean
-clone's sign-off run), check-boundary, check-scan, check-wells,
-check-gating and the views. The fifth pass's figures are in this record,
-not in ``runs/signoff.csv``.
+The project's checks
+--------------------
+
+Run in the scratch clone on the fifth pass's databases, after the clean
+clone's run had ended (``make check-flat``, then ``make -k check-floorplan
+check-shares check-scan check-wells check-gating``, ``make check-boundary``
+and ``make views``):
+
+==============  ===============================================================
+Check           Result
+==============  ===============================================================
+flat timing     met in both modes and corners (290 s): setup +15.2 ps at SS
+                (into the tiles +67.5, out of them +115.2, inside +17.3),
+                hold +2.0 ps at FF (into +21.3, out of +12.2, inside +2.0) and
+                +7.3 ps at SS; insertion 547.4 to 702.6 ps at SS (skew 155.2)
+floorplan       pass, both levels
+shares          pass: SLVT 0.1% of the tile's cells, 0.0% of the top's placed
+                cells; 94.3% of flops behind global-enable gates
+scan shift      pass: 36 of 36 chains, the 5 SRAMs unchanged; SRAM wrappers'
+                RTL through a shift: pass
+wells           pass: every n-well piece of both layouts tapped; GDS merge
+                parts a, b and c pass
+clock gating    91.1% of flops see no edge in the 502 enable-low cycles
+view arcs       pass (above)
+views           both levels' sets pass their check; the top's models need
+                0.899 early and 1.085 late on the block's cell to cover
+                every arc (hold up to 35.2 ps and setup up to 24.3 ps better
+                than the top's own paths at SS under 0.95 and 1.05)
+==============  ===============================================================
+
+Flat minus views slack at the tile pins (``make check-boundary``), against
+the fourth pass's final build:
+
+=========================  ===========================  ===========================
+Paths                      Fourth pass (median, range)  Fifth pass (median, range)
+=========================  ===========================  ===========================
+into the tiles, setup SS   +11.7 (+8.3 to +23.3)        +9.8 (+8.4 to +65.9)
+out of the tiles, setup    -1.3 (-15.4 to +3.5)         +7.9 (-50.3 to +10.4)
+into the tiles, hold FF    +5.4 (-19.4 to +8.7)         +7.6 (-31.1 to +8.7)
+out of the tiles, hold     -7.1 (-11.7 to +19.8)        +3.6 (+0.3 to +42.5)
+=========================  ===========================  ===========================
+
+Hold out of the tiles now reads no better in the views than in flat timing
+at any pin. The negative ends are all ``scan_out`` pins, whose paths end at
+the top's ports, and ``scan_in`` pins, whose paths start there: the two
+timings take different registers as the reference of the port budgets, as
+recorded for the fourth pass, and here that moves the port end of the path
+by 30 to 50 ps. These rows were not analyzed further.
+
+``signoff run --only lock`` in the working tree (which has the lock beside
+it) passed at both levels after the merge. Check-reset (the RTL is
+unchanged) and a clean clone's repetition were not run on the fifth pass.
 
 A stage that differs from run to run
 ------------------------------------

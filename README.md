@@ -12,17 +12,25 @@ block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
-signed off**: in its fourth pass its whole run ends SIGNOFF OPEN, 28 checks
-passing (setup +17.5 ps at SS, hold +9.4 ps at FF, no slew pin, IR 1.43%),
-with only the n-well item of LVS open (`runs/fourth-pass.rst`). That item is
-a fault of the sign-off command, which counts only the top database's taps
-and not those inside the tiles' layouts. The project's own `make
-check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
-cause in the project. Flat timing of the whole hierarchy meets setup
-(+17.3 ps) and hold (+1.3 ps at FF) in both modes and corners. The operand
-bus and the spine's controls reach the tiles through scripted repeater
-trees, and the tile views carry slew limits, transition-dependent setup and
-hold, and the tile's own derates. Open items are listed in
+signed off**. Its latest build, the fifth pass (merged in commit `ad9a1ed`),
+ends its whole run SIGNOFF OPEN, 27 checks passing (setup +20.1 ps at SS,
+hold +10.2 ps at FF, port skew 29.2 ps against 44.55, no slew pin, IR
+1.46%), with only the n-well item of LVS open (`runs/fifth-pass.rst`). That
+item is a fault of the sign-off command, which counts only the top
+database's taps and not those inside the tiles' layouts. The project's own
+`make check-wells` stands in for it, and `runs/wells.rst` shows what rules
+out a cause in the project. Flat timing of the whole hierarchy meets setup
+(+15.2 ps) and hold (+2.0 ps at FF) in both modes and corners on the fifth
+pass. The fifth pass derates the tiles' clock-to-output arcs in the top's
+constraints, because a tile view's single arc read hold out of the tiles up
+to 8.7 ps better than the tiles' own paths (`make check-view-arcs`,
+`runs/view-arcs.rst`). The fifth pass was built once, in a scratch clone,
+and is **not yet shown to repeat**: a clean clone's `make signoff` of the
+fourth pass's flow ran in one piece and ended the top SIGNOFF FAIL by 0.84 ps
+of hold at FF, because the mirroring pass at the end of the top's clock tree
+stage gives a different result in each run (`runs/make-signoff.rst`). The
+fifth pass keeps that pass; leaving it out of the clock tree stage made that
+stage repeat byte for byte in two runs. Open items are listed in
 `signoff/pending`. The RTL is frozen (commit `e954271`, see the
 specification's *Tile outline*); four changes after freeze, each with its
 reason in its commit message and in the design review, copied the pair
@@ -46,6 +54,17 @@ PASS and the top SIGNOFF OPEN (only the wells row), both record checks
 passing; it was killed once by the kernel in the top's repair stage and
 resumed, and took about 4 h 36 min (`runs/make-signoff.rst`).
 
+A second `make -j3 signoff` from a clean clone of the same flow (`58ba2a9`)
+ran in one piece in 3 h 48 min. It repeated the tile and its SIGNOFF PASS,
+and the top's placement byte for byte, but not the top's clock tree stage,
+whose mirroring pass differs from run to run; its top ended SIGNOFF FAIL on
+one hold path at FF (-0.84 ps), and its flat timing read hold -1.2 ps
+(`runs/make-signoff.rst`). Release 1.0's top figures therefore rest on a
+build that one clean run repeated and one did not. The Liberty models of
+the release read hold at a parent's registers up to 37.4 ps better than the
+block's own paths; `doc/integration.rst` (*Known limits*) gives the derates
+that cover them.
+
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`.
@@ -53,20 +72,20 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +17.5 ps at SS, hold +9.4 ps at FF, every mode and corner; port skew 43.7 ps (limit 44.55) | top sign-off run, SIGNOFF OPEN (`runs/fourth-pass.rst`) |
-| Flat timing, whole hierarchy | no violation | setup +17.3 ps at SS, hold +1.3 ps at FF, both modes; clock skew 161.9 ps over 523.8 to 685.6 ps of insertion | `make check-flat` on the fourth pass (`runs/fourth-pass.rst`) |
+| Clock period, top | 891 ps | setup +20.1 ps at SS, hold +10.2 ps at FF, every mode and corner; port skew 29.2 ps (limit 44.55) | top sign-off run of the fifth pass, SIGNOFF OPEN (`runs/fifth-pass.rst`) |
+| Flat timing, whole hierarchy | no violation | setup +15.2 ps at SS, hold +2.0 ps at FF, both modes; clock skew 155.2 ps over 547.4 to 702.6 ps of insertion | `make check-flat` on the fifth pass (`runs/fifth-pass.rst`) |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
 | Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
 | Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.5% of the top's after the swap stage | `make check-shares`; the top's final cell counts (`runs/fourth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth pass (`runs/clock-gating.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.43% at 108.8 mW | tile and top sign-off runs (`runs/fourth-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the fourth pass |
+| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.2% of the top's after the swap stage | `make check-shares`; the top's final cell counts of the fifth pass (`runs/fifth-pass.rst`) |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth and the fifth pass (`runs/clock-gating.rst`, `runs/fifth-pass.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.46% at 108.85 mW | tile sign-off run, top sign-off run of the fifth pass (`runs/fifth-pass.rst`) |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the fifth pass |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth pass (`runs/wells.rst`) |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth and the fifth pass (`runs/wells.rst`, `runs/fifth-pass.rst`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
 ## Using the repository
