@@ -167,3 +167,11 @@ from the fourth pass's placement, which kept the pass, and repaired hold
 as before. Both clean clones repeated the placed database byte for byte,
 so the pass has not yet been seen to differ at placement. The next build
 leaves the pass out of the clock tree stage alone.
+
+Layout
+------
+
+The routed top of the fifth pass, written by the final stage
+(``flow/scripts/final.tcl``) and reduced to 64 colours:
+
+.. image:: img/dvs_top_routed_fifth.png

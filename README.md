@@ -8,7 +8,7 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top](runs/img/dvs_top_routed.png)
+![Routed top, fifth pass](runs/img/dvs_top_routed_fifth.png)
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
