@@ -77,3 +77,10 @@ shared the cores. It passed in 1,137 s (19 min): lock N/A, design, bench
 (14 of 14), coverage and mutants at both levels, the early runs of both
 levels and the tile's floorplan check. The top's synthesis there read tile
 views written from the placed tile, with their derate shifts.
+
+After the fifth pass was merged, ``.ci/run`` was run again from a fresh clone
+of ``d9102c9`` outside the working tree, with an empty HOME and the same four
+variables, while a top build shared the cores: it passed in 989 s (``make -j3
+test``: function checks of both levels, the tile through placement, the top's
+synthesis with the fifth pass's constraints, both early runs and the
+floorplan check).
