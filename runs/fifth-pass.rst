@@ -164,9 +164,13 @@ analyzed.
 
 The clock tree stage alone without the pass (runs b1 and b2 above) started
 from the fourth pass's placement, which kept the pass, and repaired hold
-as before. Both clean clones repeated the placed database byte for byte,
-so the pass has not yet been seen to differ at placement. The next build
-leaves the pass out of the clock tree stage alone.
+as before. The placement stage itself, pass included, was then run twice
+more from the fifth pass's grid database, one run after the other on 8
+threads (scratch folders p1 and p2): both mirrored 6,563 cells and wrote the
+same database byte for byte as the fifth pass's build. With both clean
+clones, which repeated the fourth pass's placed database, the pass has not
+been seen to differ at placement. The next build leaves the pass out of the
+clock tree stage alone.
 
 Layout
 ------
