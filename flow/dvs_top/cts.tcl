@@ -207,7 +207,9 @@ report_cell_mix hold
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No mirroring pass here: optimize_mirroring gave a different result in each
+# run of this stage from the same placed database (8,778 to 8,781 cells
+# mirrored), and the difference grew to a hold miss by the last repair.
 check_placement -verbose
 global_connect
 
