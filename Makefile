@@ -176,15 +176,32 @@ check-reset:
 
 # Flat timing of the whole hierarchy in sta, both modes and corners, with
 # clock insertion and spread at each level
+# The port budgets count from the register that the top's own timing takes
+# in functional mode, found in one session a corner
+# (tools/port_reference.tcl), since a flat session would take the mean over
+# the tiles' registers as well (tools/reference_sdc.tcl).
 .PHONY: check-flat check-gating
-check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
-	FLAT_STA_OUT=build/checks/flat tclsh tools/flat_sta_run.tcl
+PORT_REFERENCES := build/checks/port_reference
+$(PORT_REFERENCES)/func_%.txt: $(TOP)/final/dvs_top.odb tools/port_reference.tcl constraints/dvs_top.func.sdc \
+  $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib
+	mkdir -p $(@D)
+	corner=$*; \
+	  env INPUT=$< SPEF=$(TOP)/final/dvs_top.spef SDC=constraints/dvs_top.func.sdc CORNERS=$$corner OUTPUT=$@ \
+	  MACRO_LIBS_$$(echo $$corner | tr a-z A-Z)="$(TOP_KIT)/lib/NLDM/fakeram7_256x32.lib \
+	  $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_TILE_VIEWS)/dvs_tile_$$corner.lib" \
+	  $(VIEW_OPENROAD) tools/port_reference.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }; \
+	  tail -n 1 $(@:.txt=.log)
+
+check-flat: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb $(PORT_REFERENCES)/func_slow.txt $(PORT_REFERENCES)/func_fast.txt
+	FLAT_STA_OUT=build/checks/flat PORT_REFERENCES=$(PORT_REFERENCES) tclsh tools/flat_sta_run.tcl
 
 # Tile boundary paths in the views' timing and in flat timing, side by side
 .PHONY: check-boundary
 check-boundary: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb \
-  $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib
-	BOUNDARY_OUT=build/checks/boundary TILE_VIEWS=$(TOP_TILE_VIEWS) tclsh tools/boundary_compare_run.tcl
+  $(TOP_TILE_VIEWS)/dvs_tile_slow.lib $(TOP_TILE_VIEWS)/dvs_tile_fast.lib \
+  $(PORT_REFERENCES)/func_slow.txt $(PORT_REFERENCES)/func_fast.txt
+	BOUNDARY_OUT=build/checks/boundary TILE_VIEWS=$(TOP_TILE_VIEWS) PORT_REFERENCES=$(PORT_REFERENCES) \
+	  tclsh tools/boundary_compare_run.tcl
 
 # The tile views' clock-to-output arcs against the tile's earliest and latest
 # paths under the top's derates, at each corner's clock transition

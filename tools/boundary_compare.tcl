@@ -51,6 +51,16 @@ set tile_netlist [setting TILE_NETLIST build/dvs_tile/final/dvs_tile.v]
 set tile_spef [setting TILE_SPEF build/dvs_tile/final/dvs_tile.spef]
 set tile_lib [setting TILE_VIEWS build/dvs_tile/views]/dvs_tile_$corner.lib
 set sdc constraints/dvs_top.$mode.sdc
+
+# Count the port budgets from the register that the top's own timing takes,
+# in both timings (tools/reference_sdc.tcl, as in tools/flat_sta.tcl)
+if {[setting PORT_REFERENCES ""] ne ""} {
+  source tools/reference_sdc.tcl
+  set copy $output/${timing}_$corner.sdc
+  run {set reference [reference_sdc $sdc [setting PORT_REFERENCES ""]/${mode}_$corner.txt $copy]}
+  set sdc $copy
+  puts "boundary $label: port budgets count from $reference, as in the top's own timing"
+}
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 
 # Collect the kit's libraries as tools/flat_sta.tcl does

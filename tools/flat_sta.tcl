@@ -36,6 +36,22 @@ set top_spef [setting TOP_SPEF build/dvs_top/final/dvs_top.spef]
 set tile_netlist [setting TILE_NETLIST build/dvs_tile/final/dvs_tile.v]
 set tile_spef [setting TILE_SPEF build/dvs_tile/final/dvs_tile.spef]
 set sdc constraints/dvs_top.$mode.sdc
+
+# Count the port budgets from the register that the top's own timing takes
+# Left to at_mean_arrival, a flat session takes the mean over the tiles'
+# registers as well (tools/reference_sdc.tcl). PORT_REFERENCES names the
+# folder of tools/port_reference.tcl's files, one a corner, taken in
+# functional mode for both modes: the sign-off runs count both modes from the
+# same register at each corner, while a session that reads the shift
+# constraints, with scan_en held at 1, sees the gated registers unclocked
+# and takes another.
+if {[setting PORT_REFERENCES ""] ne ""} {
+  source tools/reference_sdc.tcl
+  set copy $output/$mode.sdc
+  run {set reference [reference_sdc $sdc [setting PORT_REFERENCES ""]/func_$corner.txt $copy]}
+  set sdc $copy
+  puts "flat $label: port budgets count from $reference, as in the top's own timing"
+}
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 
 # Collect the timing libraries as flow/scripts/load.tcl does

@@ -51,6 +51,7 @@ while {$pending > 0} {
 
 # Summarize each session from its log
 set failures 0
+set violated 0
 puts "flat run: summary"
 foreach {mode corner} $sessions {
   set name "$mode $corner"
@@ -73,6 +74,16 @@ foreach {mode corner} $sessions {
   foreach line $lines {
     puts $line
   }
+  if {[string match "FLAT TIMING VIOLATED *" [lindex $verdict 0]]} {
+    incr violated
+  }
 }
-puts "flat run: [expr {[llength $sessions] / 2}] sessions in [expr {[clock seconds] - $started}] s, $failures failed"
-exit [expr {$failures > 0}]
+puts "flat run: [expr {[llength $sessions] / 2}] sessions in [expr {[clock seconds] - $started}] s, $failures failed, $violated violated"
+
+# Fail on a violation as on a failed session
+if {$failures == 0 && $violated == 0} {
+  puts "FLAT TIMING PASS: met in every mode and corner"
+} else {
+  puts "FLAT TIMING FAIL: $violated sessions violated, $failures failed"
+}
+exit [expr {$failures > 0 || $violated > 0}]
