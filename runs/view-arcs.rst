@@ -114,10 +114,46 @@ FF        43.7 to 71.4           21.2 (pair_valid)   5.0                 0.904, 
 Hold is the larger gap, as in the tile, but setup is not covered either:
 the slow model's arc for ``scan_out[5]`` rising is 697.9 ps, and the top's
 latest path under its own derates 749.5 ps, more than a parent's 5% restores
-(``build/dvs_top/handoff/arcs/slow.tsv``). Why the model writer puts this
-arc so far below the latest path was not analyzed. The integration notes
+(``build/dvs_top/handoff/arcs/slow.tsv``). The integration notes
 (*Known limits*) ask the parent to give the block's cell 0.896 early and
 1.074 late.
+
+Why some arcs lie below the latest path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/port_wires.tcl`` loads the routed top as the models are written
+(no port drivers, 1.44 fF on every output, one corner), removes the
+derates, which the model writer leaves out, and splits each output's latest
+path at the port net: the arrival at the last cell's output and the wire
+delay from there to the port. ``tools/port_wire_gaps.py`` sets these beside
+the slow models' arcs. Run at SS on the release build (with the release's
+constraints) and on the fifth pass's:
+
+=============================================  ====================  ====================
+Figure, 612 arcs at SS                         Release               Fifth pass
+=============================================  ====================  ====================
+model arc minus underated latest arrival       -15.9 to +14.7 ps     -16.2 to +14.4 ps
+                                               (median +4.7)         (median +5.0)
+wire delay from the last cell to the port      0.1 to 25.7 ps        0.1 to 23.7 ps
+                                               (median 1.3)          (median 1.3)
+model arc minus arrival at the last cell       -3.4 to +14.9 ps      -3.0 to +14.6 ps
+                                               (median +10.7)        (median +10.5)
+correlation of the first two rows              -0.69                 -0.68
+=============================================  ====================  ====================
+
+Most arcs lie a few picoseconds above the underated path. The arcs that
+fall below it are those whose port net is long: every arc among the five
+furthest below ends on a ``scan_out`` port whose wire from its output buffer
+takes 14 to 26 ps (``scan_out[5]`` rising in the release: 25.7 ps, the arc
+15.9 ps below the path). Both tables were made on 2026-12-21 from the release's
+and the fifth pass's final databases. The model's arc ends at most 15 ps after the last
+cell's output, also where the wire takes 21 to 26 ps (7 to 13 ps on those
+arcs), so the model writer does not carry the routed wire's delay to the
+port in full. How it models that net was not
+read in its source. Under the derates the gap grows by the derates' share,
+which gives the 16.7 ps of the table above. The scan outputs' buffers sit
+up to about 25 ps of wire from their ports; placing them at the ports would
+shrink the gap, and was not tried.
 
 The fix
 -------
