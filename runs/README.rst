@@ -58,4 +58,11 @@ top, fifth pass             eco2         +19.6       0      +10.2 fast  -       
 top, fifth pass, sign-off   final        +20.1       0      +10.2 fast  -          0           -           fifth-pass
 top, clean run of 4th       final        +20.4       0      -0.8 fast   -          0           -           make-signoff
 flat, clean run of 4th      final        +17.3       0      -1.2 fast   -          -           -           make-signoff
+flat, fifth pass            final        +15.2       0      +2.0 fast   -          -           -           fifth-pass
+top, sixth pass             cts          +15.5       0      +10.9 fast  -          -           -           sixth-pass
+top, sixth pass             groute       -10.6       -13    -36.4 slow  0          -           -           sixth-pass
+top, sixth pass, routed     eco          +5.5        0      -6.6 fast   -          0           -           sixth-pass
+top, sixth pass             eco2         +10.5       0      +10.4 fast  -          0           -           sixth-pass
+top, sixth pass, sign-off   final        +20.4       0      +10.4 fast  -          0           -           sixth-pass
+flat, sixth pass            final        +17.3       0      -13.7 slow  -          -           -           sixth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

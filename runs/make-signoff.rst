@@ -132,3 +132,22 @@ So the fourth pass's flow does not repeat its result from a clean clone:
 its top depends on a pass whose result changes from run to run, and its
 hold margin at FF (9.4 ps in the recorded build) did not cover the
 difference.
+
+Sixth pass
+----------
+
+``make -j3 signoff`` was started at 12:20:45 UTC on 2026-12-21 under
+``/usr/bin/time`` in a fresh clone of ``daabe5c`` (the sixth pass's flow,
+without the mirroring pass at the top's clock tree stage, and its recorded
+figures), with an empty build folder of its own and every stage on 8
+threads, while a build of a trial tile, the sixth pass's own checks and
+analysis sessions shared the cores.
+
+- The tile came out byte for byte the same as recorded (final DEF and
+  netlist), and ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF
+  PASS**, 27 checks, its record check 18 of 18.
+- The top's placed database and its clock tree database were byte for byte
+  those of the sixth pass's build; the clock tree stage read the same
+  figures (setup +15.5 ps, hold +13.2 ps at SS and +10.9 ps at FF).
+- The run had not ended when this was written.
+
