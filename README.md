@@ -8,35 +8,32 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, fifth pass](runs/img/dvs_top_routed_fifth.png)
+![Routed top, sixth pass](runs/img/dvs_top_routed_sixth.png)
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
-signed off**. Its latest build, the fifth pass (merged in commit `ad9a1ed`),
-ends its whole run SIGNOFF OPEN, 27 checks passing (setup +20.1 ps at SS,
-hold +10.2 ps at FF, port skew 29.2 ps against 44.55, no slew pin, IR
-1.46%), with only the n-well item of LVS open (`runs/fifth-pass.rst`). That
-item is a fault of the sign-off command, which counts only the top
-database's taps and not those inside the tiles' layouts. The project's own
-`make check-wells` stands in for it, and `runs/wells.rst` shows what rules
-out a cause in the project. Flat timing of the whole hierarchy meets setup
-(+15.2 ps) and hold (+2.0 ps at FF) in both modes and corners on the fifth
-pass. The fifth pass derates the tiles' clock-to-output arcs in the top's
-constraints, because a tile view's single arc read hold out of the tiles up
-to 8.7 ps better than the tiles' own paths (`make check-view-arcs`,
-`runs/view-arcs.rst`). The fifth pass was built once, in a scratch clone,
-and is **not yet shown to repeat**: a clean clone's `make signoff` of the
-fourth pass's flow ran in one piece and ended the top SIGNOFF FAIL by 0.84 ps
-of hold at FF, because the mirroring pass at the end of the top's clock tree
-stage gives a different result in each run (`runs/make-signoff.rst`). The
-fifth pass keeps that pass; leaving it out of the clock tree stage made that
-stage repeat byte for byte in two runs. Open items are listed in
-`signoff/pending`. The RTL is frozen (commit `e954271`, see the
-specification's *Tile outline*); four changes after freeze, each with its
-reason in its commit message and in the design review, copied the pair
-scheduler's select registers, made that code readable to Icarus, held the
-SRAMs' write enables off in scan shift, and tied the operand line's unread
-index field.
+signed off**. Its latest build, the sixth pass (commit `daabe5c`), ends its
+whole run SIGNOFF OPEN, 27 checks passing (setup +20.4 ps at SS, hold
++10.4 ps at FF, port skew 30.5 ps against 44.55, no slew pin, IR 1.47%),
+with only the n-well item of LVS open (`runs/sixth-pass.rst`). That item is
+a fault of the sign-off command, which counts only the top database's taps
+and not those inside the tiles' layouts. The project's own `make
+check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
+cause in the project. Flat timing of the whole hierarchy (`make
+check-flat`) **fails** on the sixth pass by 0.1 ps of hold at FF, on one
+path inside `u_tile_1` that the tile alone reads at +6.5 ps; setup is met
+(+17.3 ps). The fix, a larger hold margin in the tile, rebuilds both levels
+and has not landed. The sixth pass leaves out the mirroring pass at the end
+of the top's clock tree stage, which gave a different result in each run
+and stopped a clean clone's run of the fourth pass's flow from repeating
+the top (`runs/make-signoff.rst`); a clean clone's run of the sixth pass
+repeated the tile and the top up to its clock tree byte for byte, and its
+end is recorded there. Open items are listed in `signoff/pending`. The RTL
+is frozen (commit `e954271`, see the specification's *Tile outline*); four
+changes after freeze, each with its reason in its commit message and in the
+design review, copied the pair scheduler's select registers, made that code
+readable to Icarus, held the SRAMs' write enables off in scan shift, and
+tied the operand line's unread index field.
 
 ## Release 1.0
 
@@ -72,20 +69,20 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +20.1 ps at SS, hold +10.2 ps at FF, every mode and corner; port skew 29.2 ps (limit 44.55) | top sign-off run of the fifth pass, SIGNOFF OPEN (`runs/fifth-pass.rst`) |
-| Flat timing, whole hierarchy | no violation | setup +15.2 ps at SS, hold +2.0 ps at FF, both modes; clock skew 155.2 ps over 547.4 to 702.6 ps of insertion | `make check-flat` on the fifth pass (`runs/fifth-pass.rst`) |
+| Clock period, top | 891 ps | setup +20.4 ps at SS, hold +10.4 ps at FF, every mode and corner; port skew 30.5 ps (limit 44.55) | top sign-off run of the sixth pass, SIGNOFF OPEN (`runs/sixth-pass.rst`) |
+| Flat timing, whole hierarchy | no violation | **not met**: hold -0.1 ps at FF inside `u_tile_1`, both modes; setup +17.3 ps at SS; clock skew 162.6 ps over 546.2 to 708.8 ps of insertion | `make check-flat` on the sixth pass, port budgets from the top's own register (`runs/sixth-pass.rst`) |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
 | Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
 | Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.2% of the top's after the swap stage | `make check-shares`; the top's final cell counts of the fifth pass (`runs/fifth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth and the fifth pass (`runs/clock-gating.rst`, `runs/fifth-pass.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.46% at 108.85 mW | tile sign-off run, top sign-off run of the fifth pass (`runs/fifth-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the fifth pass |
+| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.2% of the top's after the swap stage | `make check-shares`; the top's final cell counts of the sixth pass (`runs/sixth-pass.rst`) |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth, fifth and sixth pass (`runs/clock-gating.rst`, `runs/sixth-pass.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.47% at 108.94 mW | tile sign-off run, top sign-off run of the sixth pass (`runs/sixth-pass.rst`) |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the sixth pass |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth and the fifth pass (`runs/wells.rst`, `runs/fifth-pass.rst`) |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth, fifth and sixth pass (`runs/wells.rst`, `runs/sixth-pass.rst`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
 ## Using the repository
