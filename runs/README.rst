@@ -65,4 +65,6 @@ top, sixth pass, routed     eco          +5.5        0      -6.6 fast   -       
 top, sixth pass             eco2         +10.5       0      +10.4 fast  -          0           -           sixth-pass
 top, sixth pass, sign-off   final        +20.4       0      +10.4 fast  -          0           -           sixth-pass
 flat, sixth pass            final        +17.3       0      -13.7 slow  -          -           -           sixth-pass
+top, clean run of 6th       final        +20.4       0      +10.4 fast  -          0           -           make-signoff
+flat, 6th, top reference    final        +17.3       0      -0.1 fast   -          -           -           sixth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

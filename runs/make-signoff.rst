@@ -140,8 +140,8 @@ Sixth pass
 ``/usr/bin/time`` in a fresh clone of ``daabe5c`` (the sixth pass's flow,
 without the mirroring pass at the top's clock tree stage, and its recorded
 figures), with an empty build folder of its own and every stage on 8
-threads, while a build of a trial tile, the sixth pass's own checks and
-analysis sessions shared the cores.
+threads, while a trial build (a tile with a larger hold margin, and a top
+on it), the sixth pass's own checks and analysis sessions shared the cores.
 
 - The tile came out byte for byte the same as recorded (final DEF and
   netlist), and ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF
@@ -149,5 +149,30 @@ analysis sessions shared the cores.
 - The top's placed database and its clock tree database were byte for byte
   those of the sixth pass's build; the clock tree stage read the same
   figures (setup +15.5 ps, hold +13.2 ps at SS and +10.9 ps at FF).
-- The run had not ended when this was written.
+- From there the top's stages read the recorded figures at every step
+  (global route setup -10.6 ps; repair rounds +5.5 and +10.5 ps; 21 SLVT
+  swaps; final setup +20.4 ps, hold +14.2 ps at SS and +10.4 ps at FF), and
+  the final netlist and DEF came out byte for byte those of the sixth
+  pass's build.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18 with the recorded figures exactly
+  (setup +20.4 ps, hold +10.4 ps, 108.94 mW, 306,065 um of wire).
+- The project's checks, as they stood at ``daabe5c``: floorplan, shares,
+  scan shift (36 of 36 chains, 5 of 5 SRAMs unchanged, the SRAM wrappers'
+  RTL), reset, view arcs, clock gating (91.1%), wells (130 and 1,449
+  pieces) and the GDS merge passed; both views checks passed, and the
+  top's models need 0.898 early and 1.084 late at SS (0.903 and 1.077 at
+  TT, 0.905 and 1.071 at FF). Flat timing read the same as the sixth
+  pass's own run under the old port reference (hold -13.7 ps at SS, -1.7
+  and -0.1 ps at FF), and the check still exited 0 on a violated verdict,
+  so make ended with exit status 0; both faults of the check are mended in
+  ``c1242ee`` (``sixth-pass.rst``).
+- The whole ran in one piece in **4 h 11 min 47 s** (12:20:45 to 16:32:32
+  UTC), with a peak resident size of 16.7 GB.
+
+So the sixth pass's flow repeats its recorded result from a clean clone:
+tile and top byte for byte, both record checks passing. What it does not do
+is sign the top off: the wells item stays a ``tool:`` row, and flat timing
+misses by 0.1 ps inside ``u_tile_1``.
 
