@@ -205,6 +205,38 @@ A clean clone's ``make -j3 signoff`` of commit ``daabe5c``, which holds this
 pass's flow and figures, is recorded in ``make-signoff.rst`` (*Sixth
 pass*).
 
+A trial with a larger tile hold margin (not merged)
+---------------------------------------------------
+
+To cover the hold that a tile loses under the top's clock, a scratch clone
+took the sixth pass's flow with the tile's hold margin raised from 8 to
+14 ps in every back-end stage (branch ``seventh-pass``, from the tile's
+placed database, which that margin does not reach), and rebuilt the tile,
+its views and the top from synthesis, on 8 threads beside the clean run:
+
+==========================  ================================================
+Step                        Result
+==========================  ================================================
+tile, global route repair   setup +5.1, hold +30.4 (SS) and +13.8 (FF)
+tile, final                 setup +16.0, hold +28.8 (SS) and +10.0 (FF)
+tile sign-off run           **SIGNOFF PASS**, 26 checks (record not
+                            compared, written in the clone): setup +16.0,
+                            hold +10.0 at FF, 8.53 mW, cell area 4,935.5 um2
+top, clock tree             setup repair stopped short (RSZ-0062): setup
+                            +4.6, hold +11.7 (SS) and +4.5 (FF)
+top, global route           setup +4.0, hold -33.7 (SS) and -26.7 (FF)
+top, routed and extracted   setup -36.8, hold -39.1, 4 slew pins (the sixth
+                            pass: -16.9, -18.6, 26)
+top, first repair round     killed by the kernel (exit 137) at 16:16 UTC
+                            while the clean run's sign-off and checks held
+                            the memory; started again at 16:39 UTC
+==========================  ================================================
+
+The tile gains 6.6 ps of hold at FF for 1.3 ps of setup. The top on the new
+tile views starts its repair from worse slack than the sixth pass; why its
+routed setup is 20 ps worse was not analyzed. The trial had not finished
+when this was written, and its flat timing was not run.
+
 Layout
 ------
 
