@@ -84,3 +84,14 @@ variables, while a top build shared the cores: it passed in 989 s (``make -j3
 test``: function checks of both levels, the tile through placement, the top's
 synthesis with the fifth pass's constraints, both early runs and the
 floorplan check).
+
+Sixth pass
+----------
+
+``.ci/run`` was run from a fresh clone of ``d71e1f1`` (the sixth pass with
+the flat check's new port reference) outside the working tree, with an empty
+HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, under ``nice``
+while a trial build of the top shared the cores. It passed in 677 s
+(``make -j3 test``: design, bench (14 of 14), coverage and mutants at both
+levels, the tile through placement, the top's synthesis, both early runs and
+the tile's floorplan check; lock N/A in the clone).
