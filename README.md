@@ -13,7 +13,8 @@ block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
 signed off**. Its latest build, the sixth pass (commit `daabe5c`), ends its
-whole run SIGNOFF OPEN, 27 checks passing (setup +20.4 ps at SS, hold
+whole run SIGNOFF OPEN, 28 checks passing in its clean rebuild, the record
+among them (setup +20.4 ps at SS, hold
 +10.4 ps at FF, port skew 30.5 ps against 44.55, no slew pin, IR 1.47%),
 with only the n-well item of LVS open (`runs/sixth-pass.rst`). That item is
 a fault of the sign-off command, which counts only the top database's taps
@@ -29,8 +30,8 @@ and stopped a clean clone's run of the fourth pass's flow from repeating
 the top (`runs/make-signoff.rst`). A clean clone's `make -j3 signoff` of the
 sixth pass (commit `daabe5c`) ran in one piece in 4 h 12 min and repeated
 both levels byte for byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN
-on the wells row alone, both record checks 18 of 18. Open items are listed in `signoff/pending`. The RTL
-is frozen (commit `e954271`, see the specification's *Tile outline*); four
+on the wells row alone, both record checks 18 of 18. Open items are listed
+in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
 readable to Icarus, held the SRAMs' write enables off in scan shift, and
