@@ -131,15 +131,28 @@ tools to write that register out; the flat check did not. It now does
 *Inside tile 1.* The tile alone reads this path at +6.5 ps at FF
 (``tools/top_path.tcl`` on the tile's final database and constraints; the
 tile's worst hold path is another, at +3.4 ps). Flat timing reads -0.1 ps,
-6.6 ps less. The launch register hangs behind the capture clock gate and
-the capture register on the delay-balanced trunk, and the two branches
-part at the tile's clock pin, so the top's tree is common to both and its
-derates come back as reconvergence pessimism (18.7 ps); which stages of the
-two branches take the 6.6 ps was not analyzed. The kit's notes put such a
-loss at 4 to 6 ps and advise leaving that margin in the block; the tile's
-hold margin of 8 ps ended at +3.4 ps after routing. The fix is in the tile,
-a larger hold margin, which rebuilds both levels; it is not part of the
-sixth pass.
+6.6 ps less. A flat session of its own (``tools/flat_sta.tcl`` with
+``FLAT_HOLD_TO`` naming the endpoint, func at FF, 17:00 UTC) wrote both
+clock paths in full. They share the top's tree down to
+``max_length6420`` (a BUFx16f that the top's repair put on the clock net),
+whose net runs about 147 um, from (346.3, 74.3) um to ``u_tile_1``'s clock
+pin at (199.5, 73.0) um, and then on inside the tile to the tile's two
+first clock buffers: ``clkbuf_0_clk``, ahead of the capture clock gate that
+clocks the launch register, and ``delaybuf_16_clk``, at the head of the
+delay-balanced trunk that clocks the capture register. The paths part at
+the end of that net, not at a cell, so the wire's delay, about 60 ps, is
+derated early on one branch and late on the other, and reconvergence
+pessimism removal, which stops at the last common pin (the BUFx16f's
+output), does not take it back: the two first stages read 77.3 and 84.5 ps
+in flat timing against 15.9 and 16.7 ps (after the port's 6.5 ps) in the
+tile alone, 6.4 ps more apart. The other seven tiles' registers are
+clocked 20 to 30 ps earlier than ``u_tile_1``'s (flat means 341.0 to
+356.9 ps against 371.4 ps at FF), which fits a long last wire into tile 1
+alone. Two fixes follow: at the top, a clock buffer beside each tile's
+clock pin, so that the wire past the last common pin stays short; in the
+tile, one root buffer at the clock pin ahead of both branches, so that they
+part behind a cell. A larger hold margin in the tile covers the loss
+without removing it. None of them is part of the sixth pass.
 
 The flat check's port reference
 -------------------------------

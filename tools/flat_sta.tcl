@@ -358,6 +358,22 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Report the hold paths to named pins with their clock paths in full
+# FLAT_HOLD_TO lists endpoint pins; each gets a file of its own. A pin that is
+# not found, or has no hold path, fails the session.
+set index 0
+foreach name [setting FLAT_HOLD_TO ""] {
+  run {set pin [get_pins $name]}
+  run {set ends [find_timing_paths -to $pin -path_delay min]}
+  if {[llength $ends] == 0} {
+    fail "no hold path to $name"
+  }
+  incr index
+  run {report_checks -to $pin -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1 \
+    > $output/hold_to_$index.txt}
+  puts "flat $label: hold path to $name written to $output/hold_to_$index.txt"
+}
+
 # Summarize
 set met [expr {[dict get $figures setup wns] >= 0 && [dict get $figures hold wns] >= 0}]
 foreach check {setup hold} {

@@ -23,8 +23,10 @@ check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
 cause in the project. Flat timing of the whole hierarchy (`make
 check-flat`) **fails** on the sixth pass by 0.1 ps of hold at FF, on one
 path inside `u_tile_1` that the tile alone reads at +6.5 ps; setup is met
-(+17.3 ps). The fix, a larger hold margin in the tile, rebuilds both levels
-and has not landed. The sixth pass leaves out the mirroring pass at the end
+(+17.3 ps). The cause is the top's last clock wire into that tile, about
+147 um long, whose delay is derated early on one branch inside the tile and
+late on the other; a clock buffer beside each tile's clock pin, or one root
+buffer inside the tile, would remove it, and neither has landed. The sixth pass leaves out the mirroring pass at the end
 of the top's clock tree stage, which gave a different result in each run
 and stopped a clean clone's run of the fourth pass's flow from repeating
 the top (`runs/make-signoff.rst`). A clean clone's `make -j3 signoff` of the
