@@ -152,7 +152,11 @@ alone. Two fixes follow: at the top, a clock buffer beside each tile's
 clock pin, so that the wire past the last common pin stays short; in the
 tile, one root buffer at the clock pin ahead of both branches, so that they
 part behind a cell. A larger hold margin in the tile covers the loss
-without removing it. None of them is part of the sixth pass.
+without removing it. None of them is part of the sixth pass. A trial of the
+first (a BUFx12 beside each tile's clock pin, inserted after the tree and
+kept from the later repairs; branch ``tile-clock-buffers`` in a scratch
+clone, from the sixth pass's placed top) was started at 17:17 UTC and had
+not finished at landing.
 
 The flat check's port reference
 -------------------------------
