@@ -150,6 +150,53 @@ foreach gate $sram_gates {
 source flow/dvs_top/clock_slew.tcl
 repair_clock_slew 55 2
 buffer_far_clock_sinks 60 BUFx4_ASAP7_75t_L
+
+# Drive each tile's clock pin from a buffer beside it
+# Inside a tile the pin's net ends at the tile's two first clock buffers, so
+# a path inside the tile has its launch and capture clocks part at the end
+# of the top's last clock wire. A long wire there is derated early on one
+# branch and late on the other, and reconvergence pessimism removal, which
+# stops at the wire's driver, does not take it back: 147 um into u_tile_1
+# cost 6.4 ps of hold in flat timing (runs/sixth-pass.rst). With a buffer at
+# the pin the long wire ends at one input and is common to both branches.
+# The buffer sits just outside the tile's edge at the pin, and is kept from
+# removal and resizing by the later repairs.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dvs_tile"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -load_pins [get_pins $name/clk] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  # insert_buffer may add a number to the names given, so take the pin's new driver
+  set buffer ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+    error "no clock buffer found on $name/clk after insert_buffer"
+  }
+  lassign [$pin getAvgXY] ok x y
+  set box [$inst getBBox]
+  set height [[$buffer getMaster] getHeight]
+  set width [[$buffer getMaster] getWidth]
+  if {$y > ([$box yMin] + [$box yMax]) / 2} {
+    set buffer_y [expr {[$box yMax] + $height}]
+  } else {
+    set buffer_y [expr {[$box yMin] - 2 * $height}]
+  }
+  $buffer setLocation [expr {$x - $width / 2}] $buffer_y
+  $buffer setPlacementStatus PLACED
+  # Connect its supplies first: global connections skip a cell kept untouched
+  global_connect
+  $buffer setDoNotTouch 1
+  puts [format "cts: %s drives %s/clk from (%.1f, %.1f) um" [$buffer getName] $name \
+    [ord::dbu_to_microns [expr {$x - $width / 2}]] [ord::dbu_to_microns $buffer_y]]
+}
 detailed_placement
 estimate_parasitics -placement
 
