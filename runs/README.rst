@@ -67,4 +67,10 @@ top, sixth pass, sign-off   final        +20.4       0      +10.4 fast  -       
 flat, sixth pass            final        +17.3       0      -13.7 slow  -          -           -           sixth-pass
 top, clean run of 6th       final        +20.4       0      +10.4 fast  -          0           -           make-signoff
 flat, 6th, top reference    final        +17.3       0      -0.1 fast   -          -           -           sixth-pass
+top, eighth pass            cts          +15.5       0      +11.5 fast  -          -           -           eighth-pass
+top, eighth pass            groute       -6.5        -17    -2.4 fast   0          -           -           eighth-pass
+top, eighth pass, routed    eco          +15.3       0      -9.3 fast   -          0           -           eighth-pass
+top, eighth pass            eco2         +10.8       0      +5.0 fast   -          0           -           eighth-pass
+top, eighth pass, sign-off  final        +21.5       0      +5.0 fast   -          0           3,548       eighth-pass
+flat, eighth pass           final        +17.3       0      +3.4 fast   -          -           -           eighth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================
