@@ -73,4 +73,6 @@ top, eighth pass, routed    eco          +15.3       0      -9.3 fast   -       
 top, eighth pass            eco2         +10.8       0      +5.0 fast   -          0           -           eighth-pass
 top, eighth pass, sign-off  final        +21.5       0      +5.0 fast   -          0           3,548       eighth-pass
 flat, eighth pass           final        +17.3       0      +3.4 fast   -          -           -           eighth-pass
+top, clean run of 8th       final        +21.5       0      +5.0 fast   -          0           3,548       make-signoff
+flat, clean run of 8th      final        +17.3       0      +3.4 fast   -          -           -           make-signoff
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -47,7 +47,8 @@ repair, round 1     32 min      extracted before: setup -26.4, hold +1.5, 6
 repair, round 2     31 min      115 nets changed; rerouted: setup +10.8, hold
                                 +5.0 (kept)
 SLVT swaps          2 min       35 cells to SLVT: setup +21.5
-fill, extraction    2 min       setup +21.5, hold +17.0 (SS) and +5.0 (FF)
+fill, extraction    2 min       setup +21.5, hold +17.0 (SS) and +5.0 (FF);
+                                SLVT 0.5% of the final cells
 ==================  ==========  ================================================
 
 Against the sixth pass, global route starts 4.1 ps better in setup and
@@ -117,7 +118,7 @@ view arcs       pass at every corner: smallest hold margin 3.1 ps, smallest
 scan shift      pass: 36 of 36 chains, the 5 SRAMs unchanged; the tile's 4
                 of 4; SRAM wrappers' RTL through a shift: pass
 clock gating    91.1% of flops (31,759 of 34,857) see no edge in the 502
-                enable-low cycles
+                enable-low cycles; 70.6% of flop cycles gated off (activity)
 wells           pass: all 130 n-well pieces of the tile and 1,449 of the top
                 tapped; GDS merge parts a, b and c pass
 floorplan       pass, both levels
@@ -188,6 +189,14 @@ the cause (the clock pin's sharper transition behind the new buffer, which
 the views' clock-to-output arcs were written for at another) was not
 analyzed. The view-arcs check, which compares the views' arcs with the
 tile's own paths, passes.
+
+Clean repetition
+----------------
+
+A clean clone's ``make -j3 signoff`` of this pass's flow repeated the tile
+and the top byte for byte, both record checks 18 of 18, the top SIGNOFF
+OPEN on the wells row alone and flat timing met (``make-signoff.rst``,
+*Eighth pass*).
 
 Layout
 ------

@@ -176,3 +176,45 @@ tile and top byte for byte, both record checks passing. What it does not do
 is sign the top off: the wells item stays a ``tool:`` row, and flat timing
 misses by 0.1 ps inside ``u_tile_1``.
 
+
+Eighth pass
+-----------
+
+``make -j3 signoff`` was started at 17:37:15 UTC on 2026-12-21 under
+``/usr/bin/time`` in a fresh clone of ``56cf9c7`` (the eighth pass's flow:
+a buffer beside each tile's clock pin), with an empty build folder of its
+own and every stage on 8 threads, while the eighth pass's own build in a
+scratch clone, its sign-off runs and its checks shared the cores.
+
+The make process was stopped (SIGSTOP) at 20:12:59 UTC, while the top's
+second repair round ran, and continued at 21:00:38 UTC, once the clone had
+been fast-forwarded to ``cd6c4f8``, which adds the eighth pass's recorded
+figures (``git diff 56cf9c7 cd6c4f8`` touches ``runs/`` alone, which no
+rule of the Makefile reads). The round itself ran on and ended at 20:41:23
+UTC, so make stood idle for about 19 minutes; the top's sign-off run
+therefore compared against the eighth pass's record.
+
+- The tile came out byte for byte the same as the sixth pass's (final DEF
+  and netlist), and ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF
+  PASS**, 27 checks, its record check 18 of 18.
+- The top's placed, clock tree, global route, routed, first and second
+  repair databases were byte for byte those of the eighth pass's build, and
+  so were the final netlist and DEF.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18 (setup +21.5 ps, hold +5.0 ps,
+  109.00 mW, 306,248 um of wire).
+- The project's checks: flat timing **passed** (4 sessions in 250 s, none
+  violated); floorplan, shares, scan shift (36 of 36 chains, 5 of 5 SRAMs
+  unchanged, the SRAM wrappers' RTL), reset, view arcs, clock gating
+  (91.1%), wells (130 and 1,449 pieces) and the GDS merge passed; both
+  views checks passed, and the top's models need 0.899 early and 1.082 late
+  at SS (0.903 and 1.076 at TT, 0.905 and 1.069 at FF).
+- The whole took **3 h 49 min 0 s** (17:37:15 to 21:26:15 UTC) with the
+  pause, exit status 0, peak resident size 16.6 GB.
+
+So the eighth pass's flow repeats its recorded result from a clean clone,
+tile and top byte for byte, with flat timing met. What it does not do is
+sign the top off: the wells item stays a ``tool:`` row. Unlike the sixth
+pass's clean run, this one did not run in one piece: it was held for 47
+minutes, idle for about 19 of them.

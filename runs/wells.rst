@@ -234,3 +234,8 @@ pieces, the first at (429.381, 129.06) um, with the same hint, and the six
 other lvs items passing (GDS wires and cells, devices, ports, shorts, 27,121
 nets without an open). Its notes still say that the tile is traced to its
 pins and not checked inside. The row stays a ``tool:`` row.
+
+The whole top run repeated it with signoff 1.6d on the sixth pass's top and
+its clean rebuild (``sixth-pass.rst``, ``make-signoff.rst``), and on the
+eighth pass's top, twice in its scratch clone and once in its clean rebuild
+(``eighth-pass.rst``): the same 1,040 pieces each time.

@@ -8,31 +8,30 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, sixth pass](runs/img/dvs_top_routed_sixth.png)
+![Routed top, eighth pass](runs/img/dvs_top_routed_eighth.png)
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
 1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
-signed off**. Its latest build, the sixth pass (commit `daabe5c`), ends its
+signed off**. Its latest build, the eighth pass (commit `cd6c4f8`), ends its
 whole run SIGNOFF OPEN, 28 checks passing in its clean rebuild, the record
-among them (setup +20.4 ps at SS, hold
-+10.4 ps at FF, port skew 30.5 ps against 44.55, no slew pin, IR 1.47%),
-with only the n-well item of LVS open (`runs/sixth-pass.rst`). That item is
-a fault of the sign-off command, which counts only the top database's taps
-and not those inside the tiles' layouts. The project's own `make
-check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
-cause in the project. Flat timing of the whole hierarchy (`make
-check-flat`) **fails** on the sixth pass by 0.1 ps of hold at FF, on one
-path inside `u_tile_1` that the tile alone reads at +6.5 ps; setup is met
-(+17.3 ps). The cause is the top's last clock wire into that tile, about
-147 um long, whose delay is derated early on one branch inside the tile and
-late on the other; a clock buffer beside each tile's clock pin, or one root
-buffer inside the tile, would remove it, and neither has landed. The sixth pass leaves out the mirroring pass at the end
-of the top's clock tree stage, which gave a different result in each run
-and stopped a clean clone's run of the fourth pass's flow from repeating
-the top (`runs/make-signoff.rst`). A clean clone's `make -j3 signoff` of the
-sixth pass (commit `daabe5c`) ran in one piece in 4 h 12 min and repeated
-both levels byte for byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN
-on the wells row alone, both record checks 18 of 18. Open items are listed
+among them (setup +21.5 ps at SS, hold +5.0 ps at FF, port skew 29.9 ps
+against 44.55, no slew pin, IR 1.47%), with only the n-well item of LVS
+open (`runs/eighth-pass.rst`). That item is a fault of the sign-off
+command, which counts only the top database's taps and not those inside the
+tiles' layouts. The project's own `make check-wells` stands in for it, and
+`runs/wells.rst` shows what rules out a cause in the project. Flat timing of
+the whole hierarchy (`make check-flat`) passes on the eighth pass in every
+mode and corner: setup +17.3 ps at SS and hold +3.4 ps at FF, both the
+tile's own worst paths. The eighth pass drives each tile's clock pin from a
+buffer beside it, so that the top's last clock wire into a tile, up to
+147 um long, is common to both branches of every path inside the tile; in
+the sixth pass that wire ended at the tile's first two clock buffers, its
+delay was derated apart on the two branches, and flat timing missed hold by
+0.1 ps inside `u_tile_1` (`runs/sixth-pass.rst`). A clean clone's `make -j3
+signoff` of the eighth pass repeated both levels byte for byte: the tile
+SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone, both record
+checks 18 of 18, flat timing passing (`runs/make-signoff.rst`, *Eighth
+pass*). Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
@@ -73,20 +72,20 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +20.4 ps at SS, hold +10.4 ps at FF, every mode and corner; port skew 30.5 ps (limit 44.55) | top sign-off run of the sixth pass, SIGNOFF OPEN (`runs/sixth-pass.rst`) |
-| Flat timing, whole hierarchy | no violation | **not met**: hold -0.1 ps at FF inside `u_tile_1`, both modes; setup +17.3 ps at SS; clock skew 162.6 ps over 546.2 to 708.8 ps of insertion | `make check-flat` on the sixth pass, port budgets from the top's own register (`runs/sixth-pass.rst`) |
+| Clock period, top | 891 ps | setup +21.5 ps at SS, hold +5.0 ps at FF, every mode and corner; port skew 29.9 ps (limit 44.55) | top sign-off run of the eighth pass and its clean rebuild, SIGNOFF OPEN (`runs/eighth-pass.rst`, `runs/make-signoff.rst`) |
+| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +17.3 ps at SS, hold +3.4 ps at FF (the tile's own worst paths); clock skew 153.0 ps over 550.3 to 703.3 ps of insertion at SS | `make check-flat` on the eighth pass and its clean rebuild, port budgets from the top's own register (`runs/eighth-pass.rst`) |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
 | Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
 | Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.2% of the top's after the swap stage | `make check-shares`; the top's final cell counts of the sixth pass (`runs/sixth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth, fifth and sixth pass (`runs/clock-gating.rst`, `runs/sixth-pass.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.47% at 108.94 mW | tile sign-off run, top sign-off run of the sixth pass (`runs/sixth-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the sixth pass |
+| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.5% of the top's after the swap stage | `make check-shares`; the top's final cell counts of the eighth pass (`runs/eighth-pass.rst`) |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth pass (`runs/clock-gating.rst`, `runs/eighth-pass.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.47% at 109.00 mW | tile sign-off run, top sign-off run of the eighth pass (`runs/eighth-pass.rst`) |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the eighth pass |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth, fifth and sixth pass (`runs/wells.rst`, `runs/sixth-pass.rst`) |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth to sixth and the eighth pass (`runs/wells.rst`, `runs/eighth-pass.rst`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
 ## Using the repository
