@@ -55,9 +55,15 @@ Against the sixth pass, global route starts 4.1 ps better in setup and
 34.8 ps (SS) and 20.1 ps (FF) better in hold, the final netlist has 8,098
 buffers against 8,506, and the final hold at FF is 5.4 ps lower (+5.0
 against +10.4): the second repair round ended there, and the swap stage
-does not repair hold. Why global route's hold improved so much, and why the
-routed setup before repair reads -26.4 ps, 9.5 ps below the sixth pass's,
-was not analyzed.
+does not repair hold. That round's hold repair (42 buffers on 38 scan
+inputs) reached +12.1 ps on its own estimate, and the rerouted, extracted
+database read +5.0 ps on this path (whether the round had buffered it was
+not read):
+``u_sorter.order_above[0][5]`` (QN) straight into the scan input of
+``u_sorter.g_capture[6].record[29]``, 6.2 ps of wire, with the capture
+clock 64.4 ps later than the launch clock before pessimism removal. Why
+global route's hold improved so much, and why the routed setup before
+repair reads -26.4 ps, 9.5 ps below the sixth pass's, was not analyzed.
 
 Sign-off
 --------
@@ -184,11 +190,34 @@ flat slack above the views' at every pin. The fourth, hold out of the
 tiles at FF, reads flat slack up to 1.7 ps below the views'
 (``u_tile_2/res_data[18]``: +12.2 ps on the views, +10.5 ps flat; the flat
 arrival is 1.8 ps earlier). So the views read these outputs' hold up to
-1.7 ps better than flat timing, against the 12.2 ps of slack they leave;
-the cause (the clock pin's sharper transition behind the new buffer, which
-the views' clock-to-output arcs were written for at another) was not
-analyzed. The view-arcs check, which compares the views' arcs with the
-tile's own paths, passes.
+1.7 ps better than flat timing, against the 12.2 ps of slack they leave.
+
+The cause is the clock transition at which the tile views are written
+(``flow/dvs_top/top.mk``: 36, 30 and 27 ps at SS, TT and FF, the means that
+the sixth pass's tree gave at the tiles' clock pins). Behind the new
+buffers the pins see far sharper edges. The sign-off runs' timing tables
+(func) give these transitions at the eight clock pins:
+
+======  ===============================  ===============
+Corner  Sixth pass                       Eighth pass
+======  ===============================  ===============
+SS      25 to 167 ps (``u_tile_1``)      16 to 22 ps
+TT      19 to 162 ps                     11 to 16 ps
+FF      17 to 161 ps                     9 to 14 ps
+======  ===============================  ===============
+
+With a sharper edge at the pin, the tile's clock, and so its outputs,
+arrive earlier in flat timing than the views, written at 27 ps, say; that
+makes the views' output arrivals about 2 ps late at FF and their hold out
+of the tiles optimistic by that much. Setting the three constants to the
+eighth pass's pin transitions and rebuilding the top from the clock tree
+stage would remove it; that was not done. The view-arcs check passes,
+because it drives the tile's clock at the same constants as the views and
+does not compare them with the layout's transitions; that is a weakness of
+the check. Flat timing, which uses no view, meets hold out of the tiles
+(+10.5 ps at FF). The sixth pass's 167 ps at ``u_tile_1``'s pin came from
+the 147 um wire above; the sign-off run's clock slew check counts only the
+top's own register pins, so it did not report it.
 
 Clean repetition
 ----------------
