@@ -203,11 +203,26 @@ check-boundary: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb \
 	BOUNDARY_OUT=build/checks/boundary TILE_VIEWS=$(TOP_TILE_VIEWS) PORT_REFERENCES=$(PORT_REFERENCES) \
 	  tclsh tools/boundary_compare_run.tcl
 
+# The transition at each tile's clock pin in the top's final layout, one
+# corner a session, loaded as for the port reference
+TILE_CLOCK_PINS := build/checks/tile_clock_pins
+$(TILE_CLOCK_PINS)/func_%.tsv: $(TOP)/final/dvs_top.odb tools/tile_clock_pins.tcl constraints/dvs_top.func.sdc \
+  $(TOP_TILE_VIEWS)/dvs_tile_%.lib
+	mkdir -p $(@D)
+	corner=$*; \
+	  env INPUT=$< SPEF=$(TOP)/final/dvs_top.spef SDC=constraints/dvs_top.func.sdc CORNERS=$$corner OUTPUT=$@ \
+	  MACRO_LIBS_$$(echo $$corner | tr a-z A-Z)="$(TOP_KIT)/lib/NLDM/fakeram7_256x32.lib \
+	  $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_TILE_VIEWS)/dvs_tile_$$corner.lib" \
+	  $(VIEW_OPENROAD) tools/tile_clock_pins.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); exit 1; }; \
+	  tail -n 1 $(@:.tsv=.log)
+
 # The tile views' clock-to-output arcs against the tile's earliest and latest
-# paths under the top's derates, at each corner's clock transition
+# paths under the top's derates, at each corner's clock transition, and that
+# transition against the tiles' clock pins in the top's final layout
 .PHONY: check-view-arcs
 VIEW_ARC_CORNERS := slow typical fast
-check-view-arcs: $(TILE)/final/dvs_tile.odb $(foreach c,$(VIEW_ARC_CORNERS),$(TOP_TILE_VIEWS)/dvs_tile_$(c).lib)
+check-view-arcs: $(TILE)/final/dvs_tile.odb $(foreach c,$(VIEW_ARC_CORNERS),$(TOP_TILE_VIEWS)/dvs_tile_$(c).lib) \
+  $(foreach c,$(VIEW_ARC_CORNERS),$(TILE_CLOCK_PINS)/func_$(c).tsv)
 	mkdir -p build/checks/view_arcs
 	pids=""; $(foreach c,$(VIEW_ARC_CORNERS),CORNER=$(c) CLOCK_TRANSITION=$(TILE_CLOCK_TRANSITION_$(c)) \
 	  OUTPUT=build/checks/view_arcs/$(c).paths.tsv sta -no_init -no_splash -threads 1 -exit tools/view_arcs.tcl \
@@ -216,6 +231,8 @@ check-view-arcs: $(TILE)/final/dvs_tile.odb $(foreach c,$(VIEW_ARC_CORNERS),$(TO
 	grep -h "VIEW ARCS ERROR\|^view arcs" build/checks/view_arcs/*.log; exit $$status
 	python3 tools/view_arcs.py --out build/checks/view_arcs --sdc constraints/dvs_top.func.sdc \
 	  $(foreach c,$(VIEW_ARC_CORNERS),$(c)=$(TOP_TILE_VIEWS)/dvs_tile_$(c).lib:build/checks/view_arcs/$(c).paths.tsv)
+	python3 tools/clock_pin_transition.py \
+	  $(foreach c,$(VIEW_ARC_CORNERS),$(c)=$(TILE_CLOCK_TRANSITION_$(c)):$(TILE_CLOCK_PINS)/func_$(c).tsv)
 
 # Well taps of both final layouts, through the tiles' own layouts at the top
 .PHONY: check-wells

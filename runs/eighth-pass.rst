@@ -210,11 +210,12 @@ With a sharper edge at the pin, the tile's clock, and so its outputs,
 arrive earlier in flat timing than the views, written at 27 ps, say; that
 makes the views' output arrivals about 2 ps late at FF and their hold out
 of the tiles optimistic by that much. Setting the three constants to the
-eighth pass's pin transitions and rebuilding the top from the clock tree
-stage would remove it; that was not done. The view-arcs check passes,
-because it drives the tile's clock at the same constants as the views and
-does not compare them with the layout's transitions; that is a weakness of
-the check. Flat timing, which uses no view, meets hold out of the tiles
+eighth pass's pin transitions and rebuilding the top, whose synthesis and
+every later stage read the views, would remove it; that was not done. The view-arcs check passed,
+because it drove the tile's clock at the same constants as the views and
+did not compare them with the layout's transitions. It now does, and fails
+on this pass at every corner (``view-arcs.rst``, *Clock transition at the
+tiles' pins*); the clean run below ran the check before that change. Flat timing, which uses no view, meets hold out of the tiles
 (+10.5 ps at FF). The sixth pass's 167 ps at ``u_tile_1``'s pin came from
 the 147 um wire above; the sign-off run's clock slew check counts only the
 top's own register pins, so it did not report it.

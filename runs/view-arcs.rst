@@ -168,3 +168,45 @@ timing has no tile cell, so the lines leave it unchanged. The top must be
 built again with these constraints, since its repair and sign-off then see
 less hold slack on the paths out of the tiles; that build is the fifth pass
 (below).
+
+Clock transition at the tiles' pins
+-----------------------------------
+
+The tile views, and this check's own sessions, drive the tile's clock at
+one transition a corner (``TILE_CLOCK_TRANSITION_*`` in
+``flow/dvs_top/top.mk``: 36, 30 and 27 ps), meant as the mean transition
+that the top's tree gives at the tiles' clock pins. Until now nothing held
+the constants to the layout, so the check passed whatever the pins saw. On
+the eighth pass, whose buffers at the tiles' clock pins give sharper edges,
+the views read hold out of the tiles up to 1.7 ps better than flat timing
+(``eighth-pass.rst``, *Boundary*).
+
+``make check-view-arcs`` now also writes the transition at each tile's
+clock pin in the top's final layout, one openroad session a corner, loaded
+as for the port reference (``tools/tile_clock_pins.tcl``), and fails when a
+corner's mean lies more than 5 ps from its constant
+(``tools/clock_pin_transition.py``). ``tests/cases/clock_pin_transition.sh``
+feeds the comparison 17 small and broken inputs (all pass); three edited
+copies of it (the difference taken with its sign, the failing exit status
+dropped, the largest transition taken for the mean) were each caught by one
+case or more. The session script fails on the tile's own database (no tile
+instance) and on a missing parasitics file.
+
+Run on the eighth pass's databases in its scratch clone (2026-12-21):
+**fail** at every corner, while the arcs themselves still pass.
+
+======  ========  ====================  ========  ==========
+Corner  Views     Tile clock pins       Mean      Difference
+======  ========  ====================  ========  ==========
+SS      36.0 ps   15.7 to 22.1 ps       16.9 ps   +19.1 ps
+TT      30.0 ps   11.2 to 16.2 ps       12.1 ps   +17.9 ps
+FF      27.0 ps   9.1 to 13.8 ps        10.0 ps   +17.0 ps
+======  ========  ====================  ========  ==========
+
+The sixth pass's pins (its sign-off run's timing tables) spread from 17 ps
+(FF) to 167 ps (SS), the top of the range at ``u_tile_1`` behind its 147 um wire; their
+means, taken by hand from those tables, are 49.4 ps (SS) and 41.4 ps (FF),
+13.4 and 14.4 ps from the constants, so the rule would have failed there
+too. Setting the constants to the eighth pass's means and building the top
+again (the views are inputs of the top's synthesis and of every later
+stage) is the fix; it was not started.

@@ -31,7 +31,13 @@ delay was derated apart on the two branches, and flat timing missed hold by
 signoff` of the eighth pass repeated both levels byte for byte: the tile
 SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone, both record
 checks 18 of 18, flat timing passing (`runs/make-signoff.rst`, *Eighth
-pass*). Open items are listed
+pass*). Since then `make check-view-arcs` also holds the clock transition
+at which the tile views are written (36, 30 and 27 ps) to the tiles' clock
+pins in the final layout, and **fails** on the eighth pass: behind the new
+buffers the pins see 16.9, 12.1 and 10.0 ps on average, and the views read
+hold out of the tiles up to 1.7 ps better than flat timing
+(`runs/view-arcs.rst`). New constants need a new top build, which has not
+been made. Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
@@ -111,7 +117,7 @@ under it is generated.
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew; the port budgets count from the register that the top's own timing takes (`tools/port_reference.tcl`), and any violation fails the check |
 | `make check-boundary` | the ten worst tile boundary paths in the top's timing on the tile views and in flat timing, side by side, both with the top's own port reference (a report, with no pass or fail) |
-| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build, `runs/view-arcs.rst`) |
+| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (fails on the eighth pass; `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models |
