@@ -48,7 +48,18 @@ TILE_MAX_TRANSITION := 320
 TILE_CLOCK_TRANSITION_slow := 36
 TILE_CLOCK_TRANSITION_typical := 30
 TILE_CLOCK_TRANSITION_fast := 27
-$(TOP_TILE_VIEWS)/dvs_tile_%.lib: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl flow/dvs_top/view_tables.py constraints/dvs_tile.func.sdc
+# The settings above, in a file rewritten only when they change, so that a
+# new clock transition writes the views again and an unchanged one does not
+TILE_VIEW_SETTINGS := $(TOP_TILE_VIEWS)/view_settings.txt
+.PHONY: tile-view-settings-always
+$(TILE_VIEW_SETTINGS): tile-view-settings-always
+	mkdir -p $(@D)
+	printf '%s\n' "transitions $(TILE_VIEW_TRANSITIONS)" "max_transition $(TILE_MAX_TRANSITION)" \
+	  "clock_transition slow $(TILE_CLOCK_TRANSITION_slow) typical $(TILE_CLOCK_TRANSITION_typical) fast $(TILE_CLOCK_TRANSITION_fast)" \
+	  > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TOP_TILE_VIEWS)/dvs_tile_%.lib: $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl flow/dvs_top/view_tables.py constraints/dvs_tile.func.sdc \
+  $(TILE_VIEW_SETTINGS)
 	mkdir -p $@.points
 	for transition in $(TILE_VIEW_TRANSITIONS); do \
 	  echo "views: $* at $$transition ps"; \
