@@ -41,13 +41,15 @@ $(TOP_TILE_LEF): $(TILE_VIEW_SOURCE) flow/dvs_top/tile_views.tcl constraints/dvs
 # input's slack shift under the derates beside it, and assembled by
 # view_tables.py. Inputs are limited to the
 # kit's 320 ps pin max_transition, so that repair and sign-off at the top see a
-# slow net into a tile. The clock is driven at the mean slew that the top's tree
-# gives at the tiles' clock pins in the final layout (22 to 60 ps at slow).
+# slow net into a tile. The clock is driven at the mean transition that the
+# top's tree gives at the tiles' clock pins in the final layout, with a buffer
+# beside each pin (eighth pass: 16.9 ps at slow, 12.1 at typical, 10.0 at
+# fast); check-view-arcs fails when a constant lies more than 5 ps from it.
 TILE_VIEW_TRANSITIONS := 5 40 80 160 320
 TILE_MAX_TRANSITION := 320
-TILE_CLOCK_TRANSITION_slow := 36
-TILE_CLOCK_TRANSITION_typical := 30
-TILE_CLOCK_TRANSITION_fast := 27
+TILE_CLOCK_TRANSITION_slow := 17
+TILE_CLOCK_TRANSITION_typical := 12
+TILE_CLOCK_TRANSITION_fast := 10
 # The settings above, in a file rewritten only when they change, so that a
 # new clock transition writes the views again and an unchanged one does not
 TILE_VIEW_SETTINGS := $(TOP_TILE_VIEWS)/view_settings.txt
