@@ -75,4 +75,11 @@ top, eighth pass, sign-off  final        +21.5       0      +5.0 fast   -       
 flat, eighth pass           final        +17.3       0      +3.4 fast   -          -           -           eighth-pass
 top, clean run of 8th       final        +21.5       0      +5.0 fast   -          0           3,548       make-signoff
 flat, clean run of 8th      final        +17.3       0      +3.4 fast   -          -           -           make-signoff
+top, ninth pass             cts          +15.5       0      +10.8 fast  -          -           -           ninth-pass
+top, ninth pass             groute       -13.3       -18    -4.9 slow   0          -           -           ninth-pass
+top, ninth pass, routed     eco          +13.0       0      +1.0 slow   -          0           -           ninth-pass
+top, ninth pass, sign-off   final        +22.5       0      +1.0 slow   -          0           3,529       ninth-pass
+flat, ninth pass            final        +17.3       0      +1.0 slow   -          -           -           ninth-pass
+top, clean run of 9th       final        +22.5       0      +1.0 slow   -          0           3,529       make-signoff
+flat, clean run of 9th      final        +17.3       0      +1.0 slow   -          -           -           make-signoff
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -218,3 +218,54 @@ tile and top byte for byte, with flat timing met. What it does not do is
 sign the top off: the wells item stays a ``tool:`` row. Unlike the sixth
 pass's clean run, this one did not run in one piece: it was held for 47
 minutes, idle for about 19 of them.
+
+Ninth pass
+----------
+
+``make -j3 signoff`` was started at 21:47:06 UTC on 2026-12-21 under
+``/usr/bin/time`` in a fresh clone of ``4a0fe25`` (the ninth pass's flow:
+the tile views clocked at 17, 12 and 10 ps), with an empty build folder of
+its own and every stage on 8 threads, beside the ninth pass's own build,
+``make -j3 signoff SIGNOFF_ARGS=--record`` in a scratch clone of the same
+commit started two seconds earlier (``ninth-pass.rst``). The two ran in
+step and shared the cores.
+
+So that the top's sign-off run would compare against the ninth pass's
+record and not the eighth's, a watcher stopped the make process (SIGSTOP)
+at 23:58:41 UTC, while the top's GDS was being written; that step ended at
+23:58:51, and make went on (SIGCONT) at 00:16:30 UTC, once the clone had
+been fast-forwarded to ``91ca35a``, which adds the scratch clone's recorded
+figures (``git diff 4a0fe25 91ca35a`` touches ``runs/signoff.csv`` alone,
+which no rule of the Makefile reads). Make stood idle for about 17.6
+minutes.
+
+- The tile came out byte for byte the same as the scratch clone's (final
+  DEF and netlist), and ``signoff run signoff/dvs_tile.toml`` ended
+  **SIGNOFF PASS**, 27 checks, its record check 18 of 18 against the
+  eighth pass's record, which the ninth pass leaves unchanged.
+- The top's placed, clock tree, global route, routed, first and second
+  repair and swap databases were byte for byte those of the scratch
+  clone's build, and so were the final netlist and DEF. Both levels' GDS
+  files differ only in their BGNLIB and BGNSTR records, which carry the
+  time of writing (compared record by record).
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18 (setup +22.5 ps, hold +0.96 ps,
+  108.95 mW, 305,459 um of wire). The lock check is not applicable in a
+  clone with no locked files beside it; ``signoff lock`` in the project's
+  own checkout passed (2 of 2 files unchanged).
+- The project's checks: flat timing **passed** (4 sessions in 300 s, none
+  violated); view arcs and the tiles' clock pin transition passed at every
+  corner; floorplan, shares, scan shift (36 of 36 chains, 5 of 5 SRAMs
+  unchanged, the SRAM wrappers' RTL), reset, clock gating (91.1%), wells
+  (130 and 1,449 pieces) and the GDS merge passed; both views checks
+  passed. Every figure line of flat timing, boundary, view arcs, clock pin
+  transition, gating and the models' derates is the same as in the scratch
+  clone's run (their lines compared), and so is the boundary report.
+- The whole took **2 h 57 min 46 s** (21:47:06 to 00:44:52 UTC) with the
+  pause, exit status 0, peak resident size 16.7 GB.
+
+So the ninth pass's flow repeats its recorded result from a clean clone,
+tile and top byte for byte, with flat timing and every project check
+passing. The top is still not signed off: the wells item stays a ``tool:``
+row.

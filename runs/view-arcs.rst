@@ -209,4 +209,19 @@ means, taken by hand from those tables, are 49.4 ps (SS) and 41.4 ps (FF),
 13.4 and 14.4 ps from the constants, so the rule would have failed there
 too. Setting the constants to the eighth pass's means and building the top
 again (the views are inputs of the top's synthesis and of every later
-stage) is the fix; it was not started.
+stage) is the fix, and the ninth pass made it (17, 12 and 10 ps).
+
+Run on the ninth pass's databases in its scratch clone (2026-12-22, by
+``make signoff``): **pass** at every corner, the arcs too (smallest hold
+margin 2.7 ps, smallest setup margin 1.1 ps).
+
+======  ========  ====================  ========  ==========
+Corner  Views     Tile clock pins       Mean      Difference
+======  ========  ====================  ========  ==========
+SS      17.0 ps   15.7 to 22.6 ps       16.9 ps   +0.1 ps
+TT      12.0 ps   11.2 to 16.6 ps       12.1 ps   -0.1 ps
+FF      10.0 ps   9.1 to 14.2 ps        9.9 ps    +0.1 ps
+======  ========  ====================  ========  ==========
+
+The pins hardly moved from the eighth pass's, since the buffer beside each
+pin sets its edge (``ninth-pass.rst``).

@@ -238,4 +238,6 @@ pins and not checked inside. The row stays a ``tool:`` row.
 The whole top run repeated it with signoff 1.6d on the sixth pass's top and
 its clean rebuild (``sixth-pass.rst``, ``make-signoff.rst``), and on the
 eighth pass's top, twice in its scratch clone and once in its clean rebuild
-(``eighth-pass.rst``): the same 1,040 pieces each time.
+(``eighth-pass.rst``), and on the ninth pass's top and its clean rebuild
+(``ninth-pass.rst``, ``make-signoff.rst``): the same 1,040 pieces each
+time.
