@@ -95,3 +95,24 @@ while a trial build of the top shared the cores. It passed in 677 s
 (``make -j3 test``: design, bench (14 of 14), coverage and mutants at both
 levels, the tile through placement, the top's synthesis, both early runs and
 the tile's floorplan check; lock N/A in the clone).
+
+Eighth pass
+-----------
+
+``.ci/run`` was run from a fresh clone of ``a420e33`` (the eighth pass's
+flow and record) outside the working tree and passed in 515 s. A second
+run, from a fresh clone of ``8a2b39b`` (the tile views' settings file), was
+under way when the machine was replaced; its result was lost and it is not
+counted.
+
+Ninth pass
+----------
+
+``.ci/run`` was run from a fresh clone of ``07802c7`` (the ninth pass's
+flow, record and records of its runs) outside the working tree, with an
+empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on an
+otherwise idle machine, from 00:49 UTC on 2026-12-22. It passed in 642 s
+(``make -j3 test``: design, bench, coverage and mutants at both levels,
+the tile through placement, the top's synthesis on tile views written from
+the placed tile at the new clock transitions, both early runs and the
+tile's floorplan check; lock N/A in the clone).

@@ -91,10 +91,14 @@ The worst hold path is the top's own, inside the readout ring:
 ``u_ring.queue_age[38]`` (QN) straight into the scan input of
 ``u_ring.ro_data[23]``, 3.5 ps of wire delay, its capture clock behind the ring's
 read clock gate (``u_ring.u_read_gate``) 89.0 ps after the launch clock,
-+1.0 ps after 11.6 ps of pessimism removal. The clock skew rose because
-the spine's operand registers (``u_spine.op_data[*]``) are clocked last,
-at 672.4 ps, against 490.9 ps for the earliest register
-(``enable_feeder_a``); the port skew, 39.4 ps against 44.55, is
++1.0 ps after 11.6 ps of pessimism removal. The widest spread of the
+clock is set by the spine's operand registers (``u_spine.op_data[*]``),
+clocked last at 672.4 ps, against 490.9 ps for the earliest register
+(``enable_feeder_a``). They sit behind the delay buffers that
+``flow/dvs_top/cts.tcl`` puts between their leaf nets and them on purpose
+(*Clock the spine and sequencer registers later*: the paths out to the
+tiles have time to spare, the paths into the sequencer do not); the port
+skew, 39.4 ps against 44.55, is
 ``u_ingress.first_number[1]`` at 527.5 ps against the mean. Why the tree
 came out with a wider spread than the eighth pass's was not analyzed.
 
