@@ -24,7 +24,7 @@ dvs_top,core_area_um2,83139.4
 dvs_top,die_area_um2,84601.2
 dvs_top,excepted_endpoints,0
 dvs_top,exceptions,2
-dvs_top,hold_slack_ns,0.000958
+dvs_top,hold_slack_ns,0.006485
 dvs_top,period_ns,0.891
 dvs_top,power_mw,108.954
 dvs_top,setup_slack_ns,0.022533

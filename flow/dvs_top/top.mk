@@ -146,12 +146,19 @@ $(TOP)/eco2/dvs_top.odb: $(TOP)/eco/dvs_top.odb flow/scripts/eco.tcl flow/script
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-# SLVT for the cells of near-critical paths, without routing
+# SLVT for the cells of near-critical paths, RVT for the paths under the
+# hold target, without routing
 # After both rounds, the flow read setup -18.2 ps on the candidate inputs'
-# paths into the sequencer, which sign-off reads about 24 ps worse.
+# paths into the sequencer, which sign-off reads about 24 ps worse. On the
+# ninth pass, the repair's routing left two scan inputs in the readout ring
+# at +1.0 and +4.3 ps of hold at SS. The first was at +15.2 ps before it,
+# above the repair's 12 ps margin: the routing took the ring's read clock
+# gate 8.1 ps later and the launching register's output load 1.8 fF lighter. With no routing after
+# this stage, the flow's hold slack was within 0.1 ps of sign-off's, so
+# the 5 ps target is kept at sign-off.
 $(TOP)/vt/dvs_top.odb: $(TOP)/eco2/dvs_top.odb flow/scripts/eco_vt.tcl flow/scripts/eco_swap.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ $(TOP_STAGE) $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(@D)/vt.log
+	INPUT=$< OUTPUT=$@ $(TOP_STAGE) ECO_HOLD_TARGET=5 $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(@D)/vt.log
 
 $(TOP)/final/dvs_top.odb: $(TOP)/vt/dvs_top.odb flow/scripts/final.tcl $(TOP_BACK_SCRIPTS)
 	mkdir -p $(@D)

@@ -5,10 +5,12 @@
 # database on its extraction, takes every cell on the data path of each
 # endpoint whose slack at any corner is under ECO_SETUP_MARGIN ps and every
 # driver of a net over the slew limit, and swaps the LVT and RVT ones to SLVT,
-# for up to three rounds. Then the LVT cells of hold-violating paths that lie
-# on no such setup path go to RVT. It keeps the swaps only where they reduce
-# the sum of the setup misses against the margin and the hold misses, and
-# make neither of them nor slew and capacitance worse; the
+# for up to three rounds. Then the LVT cells of the paths under the hold
+# target (ECO_HOLD_TARGET, 0 unless set) that lie on no near-critical setup
+# path go to RVT, and so does the startpoint flop of such a path that has no
+# cell between its registers. It keeps the swaps only where they reduce the
+# sum of the setup misses against the margin and the hold misses against the
+# target, and make neither of them nor slew and capacitance worse; the
 # database is then written in a session of its own, since extraction drops the
 # router's patch wires from the database in memory. Otherwise the input
 # passes through unchanged.
@@ -62,13 +64,17 @@ proc is_register {inst} {
 
 # Cells on the data paths of the endpoints under the margin
 # A path's pins run from its endpoint back to its startpoint; the walk stops
-# at the startpoint register, so clock tree cells are never taken.
+# at the startpoint register, so clock tree cells are never taken. A path
+# with no cell between its two registers gives its startpoint register, in
+# a third list.
 proc critical_cells {margin {delay max}} {
   set block [ord::get_db_block]
   set cells [dict create]
+  set starts [dict create]
   set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $ends {
     set first 1
+    set taken 0
     foreach pin [[$path_end path] pins] {
       set name [get_full_name $pin]
       if {$first} {
@@ -84,12 +90,16 @@ proc critical_cells {margin {delay max}} {
         break
       }
       if {[is_register $inst]} {
+        if {!$taken} {
+          dict set starts $instance 1
+        }
         break
       }
       dict set cells $instance 1
+      incr taken
     }
   }
-  return [list [llength $ends] [dict keys $cells]]
+  return [list [llength $ends] [dict keys $cells] [dict keys $starts]]
 }
 
 proc find_inst {name} {
@@ -157,18 +167,40 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Slow the cells of hold-violating paths to RVT
-# Only cells off every path within the setup margin are taken.
-lassign [worst_slacks] setup hold
-if {$hold < 0} {
-  lassign [critical_cells 0 min] hold_endpoints hold_cells
-  lassign [critical_cells $margin] endpoints setup_cells
+# Slow the paths under the hold target to RVT
+# ECO_HOLD_TARGET is the hold slack, in ps, that this step aims at (0 unless
+# set). It takes the LVT cells of every path under the target that lie on no
+# path within ECO_HOLD_ROOM ps (30 unless set) above the setup margin. A path
+# with no cell between its registers, such as a scan input wired to the
+# register before it in its chain, has only its startpoint register to slow:
+# that flop goes to RVT where every path out of it keeps that much setup
+# slack above the margin. Up to three rounds.
+set hold_target [expr {1e-12 * ([info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0)}]
+set hold_room [expr {[info exists ::env(ECO_HOLD_ROOM)] ? $::env(ECO_HOLD_ROOM) : 30}]
+proc worst_setup_from {name} {
+  set worst 1.0
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach path_end [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return $worst
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [worst_slacks] setup hold
+  if {$hold >= $hold_target} {
+    break
+  }
+  lassign [critical_cells [expr {1e12 * $hold_target}] min] hold_endpoints hold_cells hold_starts
+  lassign [critical_cells [expr {$margin + $hold_room}]] endpoints setup_cells
   set setup_held [dict create]
   foreach name $setup_cells {
     dict set setup_held $name 1
   }
   set slowed 0
-  foreach name $hold_cells {
+  set flops 0
+  foreach name [concat $hold_cells $hold_starts] {
     if {[dict exists $setup_held $name]} continue
     set inst [find_inst $name]
     if {$inst eq "NULL"} continue
@@ -176,14 +208,22 @@ if {$hold < 0} {
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
     set twin_master [$db findMaster $twin]
     if {$twin_master eq "NULL"} continue
+    if {$name in $hold_starts} {
+      if {[[$inst getMaster] isBlock] || [string match {ICG*} $master]} continue
+      if {[worst_setup_from $name] < 1e-12 * ($margin + $hold_room)} continue
+      incr flops
+    }
     $inst swapMaster $twin_master
     lappend swaps [list swap [$inst getName] $twin]
     incr slowed
   }
   read_parasitics $reports/vt_before.spef
   lassign [worst_slacks] setup hold
-  puts [format "vt: hold, %d endpoints under 0 ps, %d cells to RVT, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
-    $hold_endpoints $slowed [expr {1e12 * $setup}] [expr {1e12 * $hold}] [electrical_violations]]
+  puts [format "vt: hold round %d, %d endpoints under %.1f ps, %d cells to RVT (%d startpoint flops), worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+    $round $hold_endpoints [expr {1e12 * $hold_target}] $slowed $flops [expr {1e12 * $setup}] [expr {1e12 * $hold}] [electrical_violations]]
+  if {$slowed == 0} {
+    break
+  }
 }
 
 # Judge setup against the margin
@@ -194,8 +234,8 @@ lassign [worst_slacks] setup_after hold_after
 set electrical_after [electrical_violations]
 set floor [expr {1e-12 * $margin}]
 if {[llength $swaps] > 0 &&
-    min($setup_after - $floor, 0) + min($hold_after, 0) > min($setup_before - $floor, 0) + min($hold_before, 0) &&
-    $setup_after >= min($setup_before, $floor) && $hold_after >= min($hold_before, 0) &&
+    min($setup_after - $floor, 0) + min($hold_after - $hold_target, 0) > min($setup_before - $floor, 0) + min($hold_before - $hold_target, 0) &&
+    $setup_after >= min($setup_before, $floor) && $hold_after >= min($hold_before, $hold_target) &&
     $electrical_after <= $electrical_before} {
   report_corners vt
   report_check_types -max_slew -max_capacitance -violators
