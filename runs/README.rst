@@ -82,4 +82,8 @@ top, ninth pass, sign-off   final        +22.5       0      +1.0 slow   -       
 flat, ninth pass            final        +17.3       0      +1.0 slow   -          -           -           ninth-pass
 top, clean run of 9th       final        +22.5       0      +1.0 slow   -          0           3,529       make-signoff
 flat, clean run of 9th      final        +17.3       0      +1.0 slow   -          -           -           make-signoff
+top, eighth pass again      cts          +15.5       0      +11.5 fast  -          -           -           tenth-pass
+top, tenth pass, SLVT/RVT   vt           +22.4       0      +6.5 fast   -          0           -           tenth-pass
+top, tenth pass, sign-off   final        +22.5       0      +6.5 fast   -          0           3,529       tenth-pass
+flat, tenth pass            final        +17.3       0      +3.4 fast   -          -           -           tenth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -269,3 +269,45 @@ So the ninth pass's flow repeats its recorded result from a clean clone,
 tile and top byte for byte, with flat timing and every project check
 passing. The top is still not signed off: the wells item stays a ``tool:``
 row.
+
+Tenth pass
+----------
+
+``make -j3 signoff`` was started at 01:58:01 UTC on 2026-12-22 under
+``/usr/bin/time`` in a fresh clone of ``9b1ebb5`` (the tenth pass's flow:
+the hold target at the SLVT stage), with an empty build folder of its own
+and every stage on 8 threads. The tenth pass's own build had ended a few
+minutes before, and ``9b1ebb5`` already holds its recorded figures, so no
+pause was needed. A scratch build of another flow on 6 threads, and later
+one on 8, shared the cores (``tenth-pass.rst``, *Trial of both fixes*).
+
+- The tile came out byte for byte the same as the ninth pass's (final
+  database, DEF and netlist), and ``signoff run signoff/dvs_tile.toml``
+  ended **SIGNOFF PASS**, 27 checks, its record check 18 of 18.
+- The top's placed, clock tree, global route, routed, first and second
+  repair databases were byte for byte those of the ninth pass's build, and
+  its SLVT stage's database, final database, DEF and netlist those of the
+  tenth pass's build. Both levels' GDS files differ from the tenth pass's
+  only in their BGNLIB and BGNSTR records, which carry the time of writing
+  (compared record by record: 113 and 174 of those records, no other).
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18 (setup +22.5 ps, hold +6.5 ps,
+  108.95 mW, 305,459 um of wire). The lock check is not applicable in a
+  clone with no locked files beside it; ``signoff lock`` in the project's
+  own checkout passed (2 of 2 files unchanged).
+- The project's checks: flat timing **passed** (4 sessions in 440 s, none
+  violated); view arcs and the tiles' clock pin transition passed at every
+  corner; floorplan, shares, scan shift (36 of 36 chains, 5 of 5 SRAMs
+  unchanged, the SRAM wrappers' RTL), reset, clock gating (91.1%), wells
+  (130 and 1,449 pieces) and the GDS merge passed; both views checks
+  passed. Every figure line of flat timing, boundary, view arcs, clock pin
+  transition, gating and the models' derates is the same as in the tenth
+  pass's build (their lines compared), and so is the boundary report.
+- The whole took **3 h 6 min 52 s** (01:58:01 to 05:04:53 UTC), exit
+  status 0, peak resident size 16.7 GB.
+
+So the tenth pass's flow repeats its recorded result from a clean clone,
+tile and top byte for byte, with flat timing and every project check
+passing. The top is still not signed off: the wells item stays a ``tool:``
+row.

@@ -225,3 +225,9 @@ FF      10.0 ps   9.1 to 14.2 ps        9.9 ps    +0.1 ps
 
 The pins hardly moved from the eighth pass's, since the buffer beside each
 pin sets its edge (``ninth-pass.rst``).
+
+Run on the tenth pass's databases in its scratch clone (2026-12-22, by
+``make signoff``): **pass** at every corner, with the ninth pass's figures
+(smallest hold margin 2.7 ps, smallest setup margin 1.1 ps; pins at 16.9,
+12.1 and 9.9 ps on the mean), since the tenth pass changes no tile and no
+clock wire (``tenth-pass.rst``).

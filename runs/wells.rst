@@ -241,3 +241,10 @@ eighth pass's top, twice in its scratch clone and once in its clean rebuild
 (``eighth-pass.rst``), and on the ninth pass's top and its clean rebuild
 (``ninth-pass.rst``, ``make-signoff.rst``): the same 1,040 pieces each
 time.
+
+On 2026-12-22 the lvs group alone was run again on the ninth pass's final
+top (``signoff run signoff/dvs_top.toml --only lvs``, signoff 1.6d, 195 s),
+and the whole top run repeated it on the tenth pass's top and its clean
+rebuild (``tenth-pass.rst``, ``make-signoff.rst``): the same 1,040 pieces,
+the first at (429.381, 129.06) um, with the note that the tile is traced to
+its pins and not checked inside.
