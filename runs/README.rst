@@ -86,4 +86,8 @@ top, eighth pass again      cts          +15.5       0      +11.5 fast  -       
 top, tenth pass, SLVT/RVT   vt           +22.4       0      +6.5 fast   -          0           -           tenth-pass
 top, tenth pass, sign-off   final        +22.5       0      +6.5 fast   -          0           3,529       tenth-pass
 flat, tenth pass            final        +17.3       0      +3.4 fast   -          -           -           tenth-pass
+top, clock estimate trial   groute       -1.6        -1.6   +5.0 fast   0          -           -           tenth-pass
+top, clock estimate trial   eco          +11.0       0      +5.9 slow   -          0           -           tenth-pass
+top, clock estimate trial   final        +20.5       0      +5.9 slow   -          0           3,556       tenth-pass
+flat, clock estimate trial  final        +17.3       0      +3.4 fast   -          -           -           tenth-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -302,9 +302,35 @@ This pass's stages up to the second repair round are the ninth pass's. In
 the trial the port skew falls by 8.5 ps and the clock skew by 41.2 ps, at
 2.0 ps of setup and 1.9 ps of hold at SS, and 371 more buffers. In the trial the
 repair's first round reached +5.9 ps of hold at SS, above the SLVT stage's
-target, so no flop went to RVT. Since thread counts change the results,
-the trial was not taken as a record; a build of the same two changes on 8
-threads follows below.
+target, so no flop went to RVT.
+
+The same two changes were then committed on a branch of their own
+(``654dbb3``, on ``9b1ebb5``) and built again with every stage on 8
+threads, as the Makefile fixes it, from this pass's placed database:
+``make`` of the top's GDS, then ``make -j3 signoff SIGNOFF_ARGS=--record``,
+from 03:39:36 to 05:14:46 UTC, exit status 0. Every database from the clock
+tree to the final layout came out byte for byte the same as the 6-thread
+trial's, and so did every figure above. Its records are committed on that
+branch (``bf0d3a1``):
+
+- The top's sign-off run: **SIGNOFF OPEN**, 27 checks passing, lvs open on
+  the wells item alone (the same 1,040 pieces). Setup +20.5 ps at SS, hold
+  +5.9 ps at SS (+8.4 at TT, +10.1 at FF), port skew 30.9 ps at SS (26.7 at
+  TT, 28.5 at FF), clock skew 140.3 ps, clock slew 40.7 ps at TT, IR drop
+  1.48%, 109.05 mW, 3,556.0 um2 of cells, 304,869 um of wire.
+- Flat timing passes in every mode and corner: setup +17.3 ps at SS, hold
+  +5.9 ps at SS and +3.4 ps at FF; the clock at the top's registers spans
+  569.4 to 721.6 ps at SS (152.3 ps, against 195.6 on this pass), and over
+  both levels 562.9 to 721.6 ps (158.8 ps).
+- View arcs, the tiles' clock pin transition (16.9, 12.1 and 9.9 ps on the
+  mean), scan shift (36 of 36 chains), reset, gating (91.1%), shares,
+  floorplan, wells and the GDS merge pass. The boundary report's four
+  ranges move by 0.2 ps at most. The top's models need 0.900 early and
+  1.078 late at SS (0.903 and 1.072 at TT, 0.904 and 1.066 at FF).
+
+That branch is not in this pass. A clean clone's ``make -j3 signoff`` of
+``bf0d3a1`` was started at 05:20:43 UTC and had not ended when this record
+was written, so the branch has no clean repetition yet.
 
 Wells
 -----

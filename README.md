@@ -31,7 +31,7 @@ every tile pin in every boundary group. The tenth pass holds the top to
 5 ps of hold slack after routing: the stage that swaps threshold voltages
 on the routed database now also slows to RVT the cells of every path under
 that target, which took two scan flops of the readout ring to RVT and the
-top's hold from +0.96 to +7.8 ps at SS. A clean clone's `make -j3 signoff` of the tenth pass repeated both levels byte for byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone, both record checks 18 of 18, flat timing and every project check passing (`runs/make-signoff.rst`, *Tenth pass*). Open items are listed
+top's hold from +0.96 to +7.8 ps at SS. A clean clone's `make -j3 signoff` of the tenth pass repeated both levels byte for byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone, both record checks 18 of 18, flat timing and every project check passing (`runs/make-signoff.rst`, *Tenth pass*). The same record traces the port skew to the clock tree stage, which estimates clock wires as M5 where the router lays the long ones on M6 and M7, and which balanced the port registers around their own mean rather than the mean of all registers; a build with both fixed, on a branch of its own and not yet repeated from a clean clone, read port skew 30.9 ps and clock skew 140.3 ps at setup +20.5 ps and hold +5.9 ps (`runs/tenth-pass.rst`, *Trial of both fixes*). Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
