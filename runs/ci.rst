@@ -116,3 +116,15 @@ otherwise idle machine, from 00:49 UTC on 2026-12-22. It passed in 642 s
 the tile through placement, the top's synthesis on tile views written from
 the placed tile at the new clock transitions, both early runs and the
 tile's floorplan check; lock N/A in the clone).
+
+Tenth pass
+----------
+
+``.ci/run`` was run from a fresh clone of ``831cf6d`` (the tenth pass's
+flow, record and records of its runs) outside the working tree, with an
+empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from
+05:22 UTC on 2026-12-22, while a clean clone's ``make -j3 signoff`` of
+another branch shared the cores. It passed in 579 s (``make -j3 test``:
+design, bench, coverage and mutants at both levels, the tile through
+placement, the top's synthesis on tile views from the placed tile, both
+early runs and the tile's floorplan check; lock N/A in the clone).
