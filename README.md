@@ -10,28 +10,41 @@ block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 
 ![Routed top, tenth pass](runs/img/dvs_top_routed_tenth.png)
 
-The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at
-1.122 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not
-signed off**. Its latest build, the tenth pass (commit `9b1ebb5`), ends its
-whole run SIGNOFF OPEN, the record among the passing checks (setup +22.5 ps
-at SS, hold +7.8 ps at SS and +6.5 ps at FF, port skew 39.4 ps against
-44.55, no slew pin, IR 1.46%), with only the n-well item of LVS open
-(`runs/tenth-pass.rst`). That item is a fault of the sign-off command,
-which counts only the top database's taps and not those inside the tiles'
-layouts. The project's own `make check-wells` stands in for it, and
-`runs/wells.rst` shows what rules out a cause in the project. Flat timing of
-the whole hierarchy (`make check-flat`) passes on the tenth pass in every
-mode and corner: setup +17.3 ps at SS (the tile's own worst path), hold
-+7.8 ps at SS (the top's own worst path, as in its sign-off run) and
-+3.4 ps at FF (the tile's own). Each tile's clock pin is driven from a
-buffer beside it (`runs/eighth-pass.rst`), the tile views are written at
-the clock transition that those buffers give at the tiles' pins
-(`runs/ninth-pass.rst`), and flat slack lies above the views' slack at
-every tile pin in every boundary group. The tenth pass holds the top to
-5 ps of hold slack after routing: the stage that swaps threshold voltages
-on the routed database now also slows to RVT the cells of every path under
-that target, which took two scan flops of the readout ring to RVT and the
-top's hold from +0.96 to +7.8 ps at SS. A clean clone's `make -j3 signoff` of the tenth pass repeated both levels byte for byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone, both record checks 18 of 18, flat timing and every project check passing (`runs/make-signoff.rst`, *Tenth pass*). The same record traces the port skew to the clock tree stage, which estimates clock wires as M5 where the router lays the long ones on M6 and M7, and which balanced the port registers around their own mean rather than the mean of all registers; a build with both fixed, on a branch of its own and not yet repeated from a clean clone, read port skew 30.9 ps and clock skew 140.3 ps at setup +20.5 ps and hold +5.9 ps (`runs/tenth-pass.rst`, *Trial of both fixes*). Open items are listed
+The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122
+GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not signed
+off**. Its latest build, the tenth pass (commit `9b1ebb5`), ends its whole
+run SIGNOFF OPEN, the record among the passing checks (setup +22.5 ps at SS,
+hold +7.8 ps at SS and +6.5 ps at FF, port skew 39.4 ps against 44.55, no
+slew pin, IR 1.46%), with only the n-well item of LVS open
+(`runs/tenth-pass.rst`). That item is a fault of the sign-off command, which
+counts only the top database's taps and not those inside the tiles' layouts.
+The project's own `make check-wells` stands in for it, and `runs/wells.rst`
+shows what rules out a cause in the project. Flat timing of the whole
+hierarchy (`make check-flat`) passes on the tenth pass in every mode and
+corner: setup +17.3 ps at SS (the tile's own worst path), hold +7.8 ps at SS
+(the top's own worst path, as in its sign-off run) and +3.4 ps at FF (the
+tile's own).
+
+Each tile's clock pin is driven from a buffer beside it
+(`runs/eighth-pass.rst`), the tile views are written at the clock transition
+that those buffers give at the tiles' pins (`runs/ninth-pass.rst`), and flat
+slack lies above the views' slack at every tile pin in every boundary group.
+The tenth pass holds the top to 5 ps of hold slack after routing: the stage
+that swaps threshold voltages on the routed database now also slows to RVT
+the cells of every path under that target, which took two scan flops of the
+readout ring to RVT and the top's hold from +0.96 to +7.8 ps at SS. A clean
+clone's `make -j3 signoff` of the tenth pass repeated both levels byte for
+byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone,
+both record checks 18 of 18, flat timing and every project check passing
+(`runs/make-signoff.rst`, *Tenth pass*).
+
+The tenth pass's record traces the port skew to the clock tree stage, which
+estimates clock wires as M5 where the router lays the long ones on M6 and
+M7, and which balanced the port registers around their own mean rather than
+the mean of all registers; a build with both fixed, on a branch of its own
+and not yet repeated from a clean clone, read port skew 30.9 ps and clock
+skew 140.3 ps at setup +20.5 ps and hold +5.9 ps (`runs/tenth-pass.rst`,
+*Trial of both fixes*). Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
