@@ -190,8 +190,9 @@ as ``flow/dvs_top/cts.tcl`` times them.
   registers against, are about 6 ps shorter with the faster clock edge
   (``max_clock_tree_path`` 244.2 against 238.5 ps, rising, at SS).
 - The builder put 52 delay buffers into the ninth pass's tree against 55 in
-  the eighth's. 1,170 of the 2,761 register clock pins arrive 23 to 30 ps
-  earlier in the ninth pass's tree, which is about one buffer's delay:
+  the eighth's. 1,170 of the 2,761 register clock pins arrive 17 to 30 ps
+  earlier in the ninth pass's tree, 1,149 of them by 23 to 25 ps, which is
+  about one buffer's delay:
 
   =================  =======  ======================  =============
   Registers          Count    Ninth minus eighth      Moved by more
