@@ -9,8 +9,15 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set reports [file dirname $::env(OUTPUT)]
 set block [ord::get_db_block]
 
-# Estimate clock wires as M5
-set_wire_rc -clock -layer M5
+# Estimate clock wires as M6
+# The router lays the tree's long wires on M6 and M7: in the tenth pass's
+# final layout, 92.5% of the clock nets of 50 to 100 um and 95.9% of those
+# over 100 um, and 55.7% of all clock wire, lie there, at 61% and 65% of
+# M5's resistance per length. Estimated as M5, the registers' arrivals at
+# this stage differed from the final extraction by 14.1 ps (standard
+# deviation), and the port registers balanced here came out up to 39.4 ps
+# early in the final layout.
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 report_cell_mix placed
 

@@ -1,11 +1,13 @@
 # Clock the early port registers later
 
-# The ports' budgets count from the mean clock arrival at the registers on
-# port paths, and the specification holds each such register within 5% of the
-# period (44.55 ps) of that mean. The tree builder leaves some of them well
-# ahead of it: after the second full pass, u_sorter.pair_valid was clocked
-# 77 ps before the mean of 419 port registers at the slow corner, and the
-# sequencer's registers behind the candidate inputs about 55 ps before it.
+# The ports' budgets count from the mean clock arrival at the level's
+# registers, all of them, and the specification holds each register on a
+# port path within 5% of the period (44.55 ps) of that mean. The tree builder
+# leaves some of them well ahead of it: after the second full pass,
+# u_sorter.pair_valid was clocked 77 ps before the mean of 419 port registers
+# at the slow corner, and the sequencer's registers behind the candidate
+# inputs about 55 ps before it. Until the tenth pass the balance took the
+# port registers' own mean, 12 ps below that of all registers at this stage.
 # Each flop that is more than EARLY ps ahead of the mean goes behind a buffer
 # of its own leaf net, once a round, and each flop more than EARLY ps after
 # it that an earlier delay buffer drives is taken back to that buffer's input.
@@ -116,7 +118,27 @@ proc balance_port_registers {early rounds buffer_cell} {
     if {$count == 0} {
       error "port balance: no clock arrival at any port register"
     }
-    set mean [expr {$sum / $count}]
+    # The mean over every flop of the level, as sign-off takes it
+    set all_sum 0.0
+    set all_count 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
+        continue
+      }
+      set arrival [clock_arrival [$inst getName]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set all_sum [expr {$all_sum + $arrival}]
+      incr all_count
+    }
+    if {$all_count == 0} {
+      error "port balance: no clock arrival at any flop"
+    }
+    set mean [expr {$all_sum / $all_count}]
+    puts [format "port balance: port registers' own mean %.1f ps, all %d flops' mean %.1f ps" \
+      [expr {$sum / $count}] $all_count $mean]
     set spread_low [tcl::mathfunc::min {*}[dict values $arrivals]]
     set spread_high [tcl::mathfunc::max {*}[dict values $arrivals]]
     puts [format "port balance: round %d, %d flops, mean %.1f ps, %.1f to %.1f ps" $round $count \
