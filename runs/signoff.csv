@@ -19,15 +19,15 @@ dvs_top,bench_crossings_per_window,1
 dvs_top,bench_latency_cycles,49
 dvs_top,bench_workload_end_ns,91186.7
 dvs_top,bench_workload_start_ns,86648
-dvs_top,cell_area_um2,3529.41
+dvs_top,cell_area_um2,3556.03
 dvs_top,core_area_um2,83139.4
 dvs_top,die_area_um2,84601.2
 dvs_top,excepted_endpoints,0
 dvs_top,exceptions,2
-dvs_top,hold_slack_ns,0.006485
+dvs_top,hold_slack_ns,0.005919
 dvs_top,period_ns,0.891
-dvs_top,power_mw,108.954
-dvs_top,setup_slack_ns,0.022533
+dvs_top,power_mw,109.055
+dvs_top,setup_slack_ns,0.020461
 dvs_top,synth_cells,19492
 dvs_top,timed_endpoints,14371
-dvs_top,wire_length_um,305459
+dvs_top,wire_length_um,304869
