@@ -90,4 +90,7 @@ top, clock estimate trial   groute       -1.6        -1.6   +5.0 fast   0       
 top, clock estimate trial   eco          +11.0       0      +5.9 slow   -          0           -           tenth-pass
 top, clock estimate trial   final        +20.5       0      +5.9 slow   -          0           3,556       tenth-pass
 flat, clock estimate trial  final        +17.3       0      +3.4 fast   -          -           -           tenth-pass
+top, eleventh, clean run    final        +20.5       0      +5.9 slow   -          0           3,556       eleventh-pass
+flat, eleventh, clean run   final        +17.3       0      +3.4 fast   -          -           -           eleventh-pass
+top, eleventh, keep clocks  eco          -           -      -           -          32,968      -           eleventh-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -311,3 +311,44 @@ So the tenth pass's flow repeats its recorded result from a clean clone,
 tile and top byte for byte, with flat timing and every project check
 passing. The top is still not signed off: the wells item stays a ``tool:``
 row.
+
+Eleventh pass
+-------------
+
+``make -j3 signoff`` was started at 05:53:18 UTC on 2026-12-22 under
+``/usr/bin/time`` in a fresh clone of ``ba8b9c3`` (the eleventh pass's
+flow: the top's clock tree stage with clock wires estimated as M6 and the
+port registers balanced against the mean of all flops, and the record of
+its 8-thread build), with an empty build folder of its own and every stage
+on 8 threads. A repair stage trial on 6 threads and both levels'
+``--release`` runs shared the cores for part of the time
+(``eleventh-pass.rst``, ``release.rst``).
+
+- The tile's final DEF, netlist, views and GDS (apart from 113 time-stamp
+  records) came out the same as those of every earlier build of this flow,
+  and ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF PASS**, 27
+  checks, its record check 18 of 18. Its databases from the global route on
+  differ in 438 to 928 bytes of stored order that no DEF, netlist or figure
+  shows (``eleventh-pass.rst``).
+- The top's placed, clock tree, global route, routed, first and second
+  repair, SLVT stage and final databases, its DEF and its netlist were byte
+  for byte those of the 8-thread build recorded in ``runs/signoff.csv``. Its
+  GDS differs from that build's only in 178 time-stamp records.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18 (setup +20.5 ps, hold +5.9 ps,
+  109.05 mW, 304,869 um of wire). The lock check is not applicable in a
+  clone with no locked files beside it; ``signoff lock`` in the project's
+  own checkout passed.
+- The project's checks: flat timing **passed** (4 sessions in 241 s, none
+  violated); view arcs and the tiles' clock pin transition, floorplan,
+  shares, scan shift, reset, clock gating, wells and the GDS merge passed,
+  and both views checks passed. Every file that the checks wrote under
+  ``build/checks`` is the same as in the recorded build, apart from lines
+  that carry times.
+- The whole took **2 h 49 min 56 s** (05:53:18 to 08:43:14 UTC), exit
+  status 0, peak resident size 16.8 GB.
+
+So the eleventh pass's flow repeats its recorded result from a clean clone,
+with flat timing and every project check passing. The top is still not
+signed off: the wells item stays a ``tool:`` row.

@@ -28,3 +28,35 @@ Every other check of the top passed, its figures among them (setup +17.5 ps
 at SS, hold +9.4 ps at FF, IR 1.43%). The top is therefore not signed off:
 the sign-off command's wells item counts only the top database's taps, and
 the project's own ``make check-wells`` stands in for it (``runs/wells.rst``).
+
+Eleventh pass
+-------------
+
+``signoff run --release`` was run again on 2026-12-22, from 06:30 to 07:05
+UTC, on the build of the eleventh pass's flow that is recorded in
+``runs/signoff.csv`` (the 8-thread build of ``eleventh-pass.rst``, *Trial
+and build*), one level after the other, each into a folder of its own. It
+ran in a scratch clone with no locked files beside it, so its lock check
+was not applicable; ``signoff lock`` in the project's own checkout is
+recorded in ``eleventh-pass.rst``.
+
+=========  ==========================================  ===================================
+Level      Verdict                                     Open or failed
+=========  ==========================================  ===================================
+dvs_tile   SIGNOFF PASS, 27 checks (record included,   none
+           18 of 18 figures as recorded), 15 min
+dvs_top    SIGNOFF FAIL, 28 checks pass (record        lvs: the wells item, the same
+           included, 18 of 18 figures as recorded),    1,040 pieces
+           20 min
+=========  ==========================================  ===================================
+
+The top's lines::
+
+    FAIL  lvs          6 of 7 items passed, 553 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 429.381,129.06 um, ...
+    PASS  drc          3 of 3 items passed, 1182 s
+    SIGNOFF FAIL dvs_top (not signed off): 28 passed; failed: lvs; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check of the top passed, its figures among them (setup +20.5 ps
+at SS, hold +5.9 ps, 109.05 mW, 304,869 um of wire). The top is still not
+signed off, for the same reason as on the fourth pass.

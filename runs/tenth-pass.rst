@@ -331,7 +331,9 @@ branch (``bf0d3a1``):
 
 That branch is not in this pass. A clean clone's ``make -j3 signoff`` of
 ``bf0d3a1`` was started at 05:20:43 UTC and had not ended when this record
-was written, so the branch has no clean repetition yet.
+was written, so the branch has no clean repetition yet. That run was
+stopped part way; a later clean clone's run of the same change repeated the
+build, and the change is the eleventh pass (``eleventh-pass.rst``).
 
 Wells
 -----

@@ -248,3 +248,12 @@ and the whole top run repeated it on the tenth pass's top and its clean
 rebuild (``tenth-pass.rst``, ``make-signoff.rst``): the same 1,040 pieces,
 the first at (429.381, 129.06) um, with the note that the tile is traced to
 its pins and not checked inside.
+
+On 2026-12-22 it was tried again four times on the eleventh pass's top:
+within the whole run of its recorded build, with the lvs group alone on
+that build's final top (``signoff run signoff/dvs_top.toml --only lvs``,
+signoff 1.6d, 198 s), within the ``--release`` run on the same build
+(``release.rst``), and within the whole run of its clean rebuild
+(``make-signoff.rst``): the same 1,040 pieces, the first at (429.381,
+129.06) um, with the note that the tile is traced to its pins and not
+checked inside.
