@@ -8,43 +8,41 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, tenth pass](runs/img/dvs_top_routed_tenth.png)
+![Routed top, eleventh pass](runs/img/dvs_top_routed_eleventh.png)
 
 The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122
 GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not signed
-off**. Its latest build, the tenth pass (commit `9b1ebb5`), ends its whole
-run SIGNOFF OPEN, the record among the passing checks (setup +22.5 ps at SS,
-hold +7.8 ps at SS and +6.5 ps at FF, port skew 39.4 ps against 44.55, no
-slew pin, IR 1.46%), with only the n-well item of LVS open
-(`runs/tenth-pass.rst`). That item is a fault of the sign-off command, which
-counts only the top database's taps and not those inside the tiles' layouts.
-The project's own `make check-wells` stands in for it, and `runs/wells.rst`
-shows what rules out a cause in the project. Flat timing of the whole
-hierarchy (`make check-flat`) passes on the tenth pass in every mode and
-corner: setup +17.3 ps at SS (the tile's own worst path), hold +7.8 ps at SS
-(the top's own worst path, as in its sign-off run) and +3.4 ps at FF (the
-tile's own).
+off**. Its latest build, the eleventh pass (commit `621b2cf`), ends its
+whole run SIGNOFF OPEN, the record among the passing checks (setup +20.5 ps
+at SS, hold +5.9 ps at SS and +10.1 ps at FF, port skew 30.9 ps against
+44.55, clock skew 140.3 ps, no slew pin, IR 1.48%), with only the n-well
+item of LVS open (`runs/eleventh-pass.rst`). That item is a fault of the
+sign-off command, which counts only the top database's taps and not those
+inside the tiles' layouts. The project's own `make check-wells` stands in
+for it, and `runs/wells.rst` shows what rules out a cause in the project.
+Flat timing of the whole hierarchy (`make check-flat`) passes on the
+eleventh pass in every mode and corner: setup +17.3 ps at SS (the tile's
+own worst path), hold +5.9 ps at SS (the top's own worst path, as in its
+sign-off run) and +3.4 ps at FF (the tile's own).
 
 Each tile's clock pin is driven from a buffer beside it
 (`runs/eighth-pass.rst`), the tile views are written at the clock transition
 that those buffers give at the tiles' pins (`runs/ninth-pass.rst`), and flat
 slack lies above the views' slack at every tile pin in every boundary group.
 The tenth pass holds the top to 5 ps of hold slack after routing: the stage
-that swaps threshold voltages on the routed database now also slows to RVT
-the cells of every path under that target, which took two scan flops of the
-readout ring to RVT and the top's hold from +0.96 to +7.8 ps at SS. A clean
-clone's `make -j3 signoff` of the tenth pass repeated both levels byte for
-byte: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the wells row alone,
-both record checks 18 of 18, flat timing and every project check passing
-(`runs/make-signoff.rst`, *Tenth pass*).
+that swaps threshold voltages on the routed database also slows to RVT the
+cells of every path under that target (`runs/tenth-pass.rst`). The eleventh
+pass's clock tree stage estimates clock wires as M6, where the router lays
+the tree's long wires, and balances the port registers against the mean of
+all the top's registers, as sign-off does; port skew falls from 39.4 to
+30.9 ps and clock skew from 181.5 to 140.3 ps, for 2.0 ps of setup and
+1.9 ps of hold at SS. A clean clone's `make -j3 signoff` of the eleventh
+pass repeated the recorded top byte for byte, the tile's DEF, netlist,
+views and GDS too: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the
+wells row alone, both record checks 18 of 18, flat timing and every project
+check passing (`runs/make-signoff.rst`, *Eleventh pass*).
 
-The tenth pass's record traces the port skew to the clock tree stage, which
-estimates clock wires as M5 where the router lays the long ones on M6 and
-M7, and which balanced the port registers around their own mean rather than
-the mean of all registers; a build with both fixed, on a branch of its own
-and not yet repeated from a clean clone, read port skew 30.9 ps and clock
-skew 140.3 ps at setup +20.5 ps and hold +5.9 ps (`runs/tenth-pass.rst`,
-*Trial of both fixes*). Open items are listed
+Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
 changes after freeze, each with its reason in its commit message and in the
 design review, copied the pair scheduler's select registers, made that code
@@ -85,8 +83,8 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +22.5 ps at SS, hold +7.8 ps at SS (+8.65 at TT, +6.5 at FF), every mode and corner; port skew 39.4 ps (limit 44.55) | top sign-off run of the tenth pass and its clean rebuild, SIGNOFF OPEN (`runs/tenth-pass.rst`, `runs/make-signoff.rst`) |
-| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +17.3 ps at SS (the tile's own worst path), hold +7.8 ps at SS (the top's own) and +3.4 ps at FF (the tile's own); clock skew 195.6 ps over 519.7 to 715.3 ps of insertion at SS at the top's registers | `make check-flat` on the tenth pass and its clean rebuild, port budgets from the top's own register (`runs/tenth-pass.rst`) |
+| Clock period, top | 891 ps | setup +20.5 ps at SS, hold +5.9 ps at SS (+8.4 at TT, +10.1 at FF), every mode and corner; port skew 30.9 ps (limit 44.55) | top sign-off run of the eleventh pass and its clean rebuild, SIGNOFF OPEN (`runs/eleventh-pass.rst`, `runs/make-signoff.rst`) |
+| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +17.3 ps at SS (the tile's own worst path), hold +5.9 ps at SS (the top's own) and +3.4 ps at FF (the tile's own); clock at the top's registers 569.4 to 721.6 ps at SS (152.3 ps) | `make check-flat` on the eleventh pass and its clean rebuild, port budgets from the top's own register (`runs/tenth-pass.rst`, *Trial of both fixes*; `runs/eleventh-pass.rst`) |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
@@ -94,11 +92,11 @@ Figures name the run that made them; the records are in `runs/`.
 | Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
 | SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.4% of the top's after the swap stage | `make check-shares`; the top's cell counts after the swap stage of the ninth and tenth passes (`runs/ninth-pass.rst`, `runs/tenth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth to tenth pass (`runs/clock-gating.rst`, `runs/tenth-pass.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.46% at 108.95 mW | tile sign-off run, top sign-off run of the tenth pass (`runs/tenth-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the tenth pass |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth to eleventh pass (`runs/clock-gating.rst`, `runs/make-signoff.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.48% at 109.05 mW | tile sign-off run, top sign-off run of the eleventh pass (`runs/eleventh-pass.rst`) |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the eleventh pass |
 | Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth to sixth and the eighth to tenth pass (`runs/wells.rst`, `runs/tenth-pass.rst`) |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth to sixth and the eighth to eleventh pass (`runs/wells.rst`, `runs/make-signoff.rst`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
 ## Using the repository
@@ -124,11 +122,11 @@ under it is generated.
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew; the port budgets count from the register that the top's own timing takes (`tools/port_reference.tcl`), and any violation fails the check |
 | `make check-boundary` | the ten worst tile boundary paths in the top's timing on the tile views and in flat timing, side by side, both with the top's own port reference (a report, with no pass or fail) |
-| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth and tenth; `runs/view-arcs.rst`) |
+| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth to eleventh; `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models |
-| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the tenth pass's the last, are recorded in `runs/make-signoff.rst` |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the eleventh pass's the last, are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
 clone with an empty HOME it took 17 to 20 minutes on this machine while other
