@@ -128,3 +128,12 @@ another branch shared the cores. It passed in 579 s (``make -j3 test``:
 design, bench, coverage and mutants at both levels, the tile through
 placement, the top's synthesis on tile views from the placed tile, both
 early runs and the tile's floorplan check; lock N/A in the clone).
+
+Eleventh pass
+-------------
+
+``.ci/run`` was run from a fresh clone of ``63a0c2e`` (the eleventh pass's
+flow and the records of its runs) outside the working tree, with an empty
+HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 11:26 UTC
+on 2026-12-22, with no other flow run on the machine. It passed in 525 s
+(``make -j3 test``; lock N/A in the clone).
