@@ -257,3 +257,9 @@ signoff 1.6d, 198 s), within the ``--release`` run on the same build
 (``make-signoff.rst``): the same 1,040 pieces, the first at (429.381,
 129.06) um, with the note that the tile is traced to its pins and not
 checked inside.
+
+Later on 2026-12-22 the lvs group alone was run once more on the eleventh
+pass's clean rebuild (``signoff run signoff/dvs_top.toml --only lvs``,
+signoff 1.6d, 180 s): the same 1,040 pieces, the first at (429.381,
+129.06) um, with the same hint, the six other lvs items passing, and the
+note that the tile is traced to its pins and not checked inside.
