@@ -8,7 +8,11 @@ For each corner, VIEW.lib is the tile's Liberty view and PATHS.tsv the
 earliest and latest arrival of each edge at each output under the tile's own
 derates, as flat timing derates them, written by tools/view_arcs.tcl at the
 first load point of the view's tables. A view has one arc per output and
-edge, which the top times under its derates for setup and for hold alike:
+edge, which the top times under its derates for setup and for hold alike.
+The arc is read where static timing reads it: at the load on the port plus
+the output pin's own capacitance in the view (the capacitance of the net
+inside the level, which the model writer gives the pin), by linear
+interpolation along the load table:
 
   the top reads       early_tile * arc   and   late_tile * arc
   flat timing reads   earliest           and   latest
@@ -51,13 +55,15 @@ def numbers(text, where):
 
 
 def read_view(path):
-    """Return {template: first index}, {(output, edge): (template, first value)}."""
+    """Return {template: first index}, {(output, edge): (template, index, values)}, {output: capacitance}."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise ArcError(f"{path}: {error}") from error
     templates = {}
     arcs = {}
+    capacitances = {}
+    index = None
     pin = None
     direction = None
     related = None
@@ -79,6 +85,9 @@ def read_view(path):
         match = re.match(r"direction\s*:\s*(\w+)", text)
         if match and pin is not None:
             direction = match.group(1)
+        match = re.match(r"capacitance\s*:\s*([^;]+);", text)
+        if match and pin is not None and pin_depth is not None and depth == pin_depth + 1:
+            capacitances[pin] = numbers(match.group(1), where)[0]
         if text.startswith("timing()"):
             related, timing_type = None, None
         match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', text)
@@ -89,10 +98,12 @@ def read_view(path):
             timing_type = match.group(1)
         match = re.match(r"cell_(rise|fall)\((\w+)\)\s*\{", text)
         if match:
-            table, template = match.group(1), match.group(2)
+            table, template, index = match.group(1), match.group(2), None
         match = re.match(r"index_1\((.*)\)\s*;", text)
         if match and current_template is not None and table is None:
             templates[current_template] = numbers(match.group(1), where)[0]
+        if match and table is not None:
+            index = numbers(match.group(1), where)
         match = re.match(r"values\((.*)\)\s*;", text)
         if match and table is not None:
             if (pin is not None and direction == "output" and related == "clk"
@@ -100,7 +111,12 @@ def read_view(path):
                 key = (pin, table)
                 if key in arcs:
                     raise ArcError(f"{where}: second {table} arc for {pin}")
-                arcs[key] = (template, numbers(match.group(1), where)[0])
+                values = numbers(match.group(1), where)
+                if index is None or len(index) != len(values) or len(index) < 2:
+                    raise ArcError(f"{where}: {table} table of {pin} has no load index of its length")
+                if any(b <= a for a, b in zip(index, index[1:])):
+                    raise ArcError(f"{where}: {table} table of {pin} has a load index that does not rise")
+                arcs[key] = (template, index, values)
             table = None
         depth += line.count("{") - line.count("}")
         if depth < 0:
@@ -111,7 +127,18 @@ def read_view(path):
             pin, pin_depth = None, None
     if depth != 0:
         raise ArcError(f"{path}: unbalanced braces at the end")
-    return templates, arcs
+    return templates, arcs, capacitances
+
+
+def read_arc(index, values, load):
+    """The table's value at load, interpolated linearly, beyond the last point extrapolated."""
+    if load < index[0]:
+        raise ArcError(f"load {load} fF lies below the table's first point {index[0]} fF")
+    for low in range(len(index) - 1):
+        if load <= index[low + 1] or low == len(index) - 2:
+            break
+    x0, x1, y0, y1 = index[low], index[low + 1], values[low], values[low + 1]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
 def read_derates(path):
@@ -173,7 +200,7 @@ def read_paths(path):
 
 
 def compare(corner, lib, tsv, load, derates, out, parent=False):
-    templates, arcs = read_view(lib)
+    templates, arcs, capacitances = read_view(lib)
     paths = read_paths(tsv)
     early_tile = derates["early"][1]
     late_tile = derates["late"][1]
@@ -181,11 +208,17 @@ def compare(corner, lib, tsv, load, derates, out, parent=False):
     for key in sorted(paths):
         if key not in arcs:
             raise ArcError(f"{lib}: no clock-to-output {key[1]} arc for {key[0]}")
-        template, arc = arcs[key]
+        template, index, values = arcs[key]
         if template not in templates:
             raise ArcError(f"{lib}: template {template} of {key[0]} not found")
-        if abs(templates[template] - load) > 1e-3:
+        if abs(templates[template] - load) > 1e-3 or abs(index[0] - load) > 1e-3:
             raise ArcError(f"{lib}: first load point {templates[template]} fF, the paths were timed at {load} fF")
+        if key[0] not in capacitances:
+            raise ArcError(f"{lib}: output {key[0]} has no capacitance")
+        try:
+            arc = read_arc(index, values, load + capacitances[key[0]])
+        except ArcError as error:
+            raise ArcError(f"{lib}: {key[0]} {key[1]}: {error}") from error
         earliest, latest = paths[key]
         hold_margin = earliest - early_tile * arc
         setup_margin = late_tile * arc - latest
@@ -202,8 +235,8 @@ def compare(corner, lib, tsv, load, derates, out, parent=False):
     hold = min(table, key=lambda row: row[5])
     setup = min(table, key=lambda row: row[6])
     misses = [row for row in table if row[5] < -TOLERANCE or row[6] < -TOLERANCE]
-    text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs at {load} fF, tile derates "
-            f"{early_tile:g} early and {late_tile:g} late\n"
+    text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs read at {load} fF plus the pin capacitance, "
+            f"tile derates {early_tile:g} early and {late_tile:g} late\n"
             f"  latest minus earliest path: median {statistics.median(spread):.1f}, "
             f"{min(spread):.1f} to {max(spread):.1f} ps\n"
             f"  hold margin (flat minus view): smallest {hold[5]:.1f} ps ({hold[0]} {hold[1]}), "
@@ -214,11 +247,15 @@ def compare(corner, lib, tsv, load, derates, out, parent=False):
     if parent:
         early_needed = min(row[3] / row[2] for row in table)
         late_needed = max(row[4] / row[2] for row in table)
-        text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs at {load} fF\n"
+        if setup[6] < 0:
+            setup_text = f"up to {-setup[6]:.1f} ps better"
+        else:
+            setup_text = f"at least {setup[6]:.1f} ps worse on every arc"
+        text = (f"{corner}: {len(table) // 2} outputs, {len(table)} arcs read at {load} fF plus the pin capacitance\n"
                 f"  latest minus earliest path: median {statistics.median(spread):.1f}, "
                 f"{min(spread):.1f} to {max(spread):.1f} ps\n"
                 f"  under a parent's {early_tile:g} and {late_tile:g}, hold reads up to {-hold[5]:.1f} ps "
-                f"({hold[0]} {hold[1]}) and setup up to {-setup[6]:.1f} ps better than this level's paths\n"
+                f"({hold[0]} {hold[1]}) better than this level's paths, and setup {setup_text}\n"
                 f"  cell derates that cover every arc: {math.floor(early_needed * 1000) / 1000:.3f} early, "
                 f"{math.ceil(late_needed * 1000) / 1000:.3f} late\n")
         return text, 0

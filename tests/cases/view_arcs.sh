@@ -7,7 +7,8 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failures=0
 
-# A one-output view with rise and fall arcs at a first load of ${1} fF
+# A one-output view with rise and fall arcs at a first load of ${1} fF, its
+# output pin of ${3:-0.0} fF
 view() {
   cat > "$2" <<LIB
 library (dvs_tile_fast) {
@@ -22,7 +23,7 @@ library (dvs_tile_fast) {
     }
     pin("res_valid") {
       direction : output;
-      capacitance : 0.5;
+      capacitance : ${3:-0.0};
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
@@ -90,6 +91,24 @@ if ! grep -q "^res_valid	rise	200.00	182.00	211.00	4.00	3.00$" "$work/out/fast.t
 else
   echo "ok   figures"
 fi
+# The arc is read at the paths' load plus the pin's capacitance: 1.728 fF,
+# a fifth of the way to the second point, gives 202 and 192 ps
+view 1.44000 "$work/pin.lib" 0.288
+expect pass "arc read at load plus pin capacitance" fast="$work/pin.lib:$work/good.tsv"
+# hold: 182 - 0.89 * 202 = 2.22; setup: 1.07 * 202 - 211 = 5.14
+if ! grep -q "^res_valid	rise	202.00	182.00	211.00	2.22	5.14$" "$work/out/fast.tsv"; then
+  echo "MISS figures at load plus pin capacitance"
+  cat "$work/out/fast.tsv"
+  failures=$((failures + 1))
+else
+  echo "ok   figures at load plus pin capacitance"
+fi
+# A pin of 1.44 fF reads the arcs at the second point, 210 and 200 ps, which
+# the early derate no longer covers
+view 1.44000 "$work/heavy.lib" 1.44
+TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "pin capacitance uncovers hold" fast="$work/heavy.lib:$work/good.tsv"
+sed '/^ *capacitance :/d' "$work/good.lib" > "$work/nocap.lib"
+TEXT="has no capacitance" expect fail "output without capacitance" fast="$work/nocap.lib:$work/good.tsv"
 SDC="$work/global.sdc" TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "global derates alone: hold not covered" fast="$work/good.lib:$work/good.tsv"
 sdc "$work/early.sdc" 0.93 1.07
 SDC="$work/early.sdc" TEXT="VIEW ARCS FAIL: 2 arcs" expect fail "tile early derate too weak" fast="$work/good.lib:$work/good.tsv"
