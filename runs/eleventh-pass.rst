@@ -62,7 +62,10 @@ still above the SLVT stage's 5 ps target, so no flop went to RVT. The flat
 figures of the tile's own paths (setup +17.3 ps, hold +3.4 ps at FF) do
 not move. The top's hand-off models need 0.900 early and 1.078 late at SS
 (0.903 and 1.072 at TT, 0.904 and 1.066 at FF), against 0.896 and 1.074 on
-the release (``view-arcs.rst``).
+the release (``view-arcs.rst``). These figures read each arc at the first
+point of its load table; read where timing reads them, the same build's
+models need 0.892 early and 1.043 late at SS (``view-arcs.rst``, *Where
+timing reads the arcs*).
 
 Clean repetition
 ----------------

@@ -121,6 +121,11 @@ latest path under its own derates 749.5 ps, more than a parent's 5% restores
 Why some arcs lie below the latest path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section reads each arc at the first point of its load table. Static
+timing reads it elsewhere, at the load plus the pin's capacitance, and at
+that point no arc lies below its path (*Where timing reads the arcs*,
+below). The section is kept as it was run.
+
 ``tools/port_wires.tcl`` loads the routed top as the models are written
 (no port drivers, 1.44 fF on every output, one corner), removes the
 derates, which the model writer leaves out, and splits each output's latest
@@ -231,3 +236,57 @@ Run on the tenth pass's databases in its scratch clone (2026-12-22, by
 (smallest hold margin 2.7 ps, smallest setup margin 1.1 ps; pins at 16.9,
 12.1 and 9.9 ps on the mean), since the tenth pass changes no tile and no
 clock wire (``tenth-pass.rst``).
+
+Where timing reads the arcs
+---------------------------
+
+The model writer (OpenSTA's ``write_timing_model``, read in its source
+``search/MakeTimingModel.cc``) gives each output pin the capacitance of
+the net inside the level, and builds the clock-to-output table so that its
+value at that capacitance is the arrival at the port with no outside load;
+each further point adds the driving cell's own delay change for the extra
+load. Static timing reads the table at the total capacitance of the net
+outside, the model pin's own capacitance included. An ``sta`` session run
+by hand on 2026-12-22 showed it: the eleventh pass's slow model in a
+one-instance netlist, ``pair_valid`` loaded with 1.44 fF, read a net of
+5.81 fF (the pin's 4.37 plus 1.44) and a delay of 225.427 ps with an ideal
+clock. The table at 5.808 fF gives 876.13 ps, and less the model's
+``max_clock_tree_path`` of 650.70 ps that is 225.43 ps; the table's first
+point (1.44 fF) would give 213.0 ps.
+
+``tools/view_arcs.py`` read every arc at the first point, 1.44 fF, the
+load at which the level's own paths are timed, and so compared the paths
+with a value that timing does not read. It now reads each arc at 1.44 fF
+plus the pin's capacitance, by linear interpolation along the table, as
+static timing does, and fails on an output without a capacitance
+(``tests/cases/view_arcs.sh`` has three new cases, which the old reading
+misses). Both uses were run again on the eleventh pass's clean rebuild on
+2026-12-22, with paths timed anew:
+
+- The tile's views (pin capacitances 0.35 to 1.79 fF), ``make
+  check-view-arcs``: **pass** at every corner. The smallest hold margin
+  under the tile derates of 0.89 and 1.07 falls from 2.7 to 0.7 ps at SS
+  (``res_data[19]`` rising), 1.5 ps at TT and 2.2 ps at FF; the smallest
+  setup margin rises from 1.3 to 6.3 ps at SS, 4.5 ps at TT and 3.5 ps at
+  FF. The tile derates stand.
+- The top's hand-off models (pin capacitances 0.2 to 10.4 fF), ``make
+  report-handoff-arcs``: under a parent's 0.95 and 1.05, hold reads up to
+  44.6 ps better than the top's own paths at SS (``scan_out[32]`` rising),
+  32.4 ps at TT and 25.8 ps at FF, and setup at least 5.3, 4.3 and 3.9 ps
+  worse on every arc. The cell derates that cover every arc are 0.892 early
+  and 1.043 late at SS, 0.893 and 1.043 at TT, 0.893 and 1.042 at FF,
+  against 0.900 and 1.078 read at the first point on the same build.
+
+``tools/port_wire_gaps.py`` on the new SS table, with the underated paths
+of ``tools/port_wires.tcl`` at 1.44 fF on the same build: every arc lies
+10.4 to 15.9 ps above its underated latest path (median 13.4), where read
+at the first point they lay 12.6 below to 14.7 above. The long ``scan_out``
+port wires (up to 21.7 ps on this build) no longer put an arc below its
+path: the pin's capacitance of up to 10.4 fF carries the net's load into
+the reading. Why the arcs lie a steady 10 to 16 ps above the underated
+path was not traced.
+
+For a parent this moves the hand-off figure from setup to hold: the early
+derate has to be stronger (0.892 against 0.900), and the late one can be
+weaker (1.043 against 1.078), since no arc reads setup better than the
+top's paths. The integration notes (*Known limits*) give the new figures.

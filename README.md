@@ -73,8 +73,11 @@ one hold path at FF (-0.84 ps), and its flat timing read hold -1.2 ps
 (`runs/make-signoff.rst`). Release 1.0's top figures therefore rest on a
 build that one clean run repeated and one did not. The Liberty models of
 the release read hold at a parent's registers up to 37.4 ps better than the
-block's own paths; `doc/integration.rst` (*Known limits*) gives the derates
-that cover them.
+block's own paths, read at the first point of their load tables; read where
+timing reads them, at the load plus the pin's capacitance, the eleventh
+pass's models read up to 44.6 ps better (`runs/view-arcs.rst`, *Where
+timing reads the arcs*). `doc/integration.rst` (*Known limits*) gives the
+derates that cover them.
 
 ## Targets and results
 
@@ -122,7 +125,7 @@ under it is generated.
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
 | `make check-flat` | flat timing of the whole hierarchy in `sta`, both modes and corners, with clock insertion and skew; the port budgets count from the register that the top's own timing takes (`tools/port_reference.tcl`), and any violation fails the check |
 | `make check-boundary` | the ten worst tile boundary paths in the top's timing on the tile views and in flat timing, side by side, both with the top's own port reference (a report, with no pass or fail) |
-| `make check-view-arcs` | the tile views' clock-to-output arcs under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth to eleventh; `runs/view-arcs.rst`) |
+| `make check-view-arcs` | the tile views' clock-to-output arcs, read at the load plus the pin's capacitance as timing reads them, under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth to eleventh; `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models |
