@@ -259,9 +259,9 @@ load at which the level's own paths are timed, and so compared the paths
 with a value that timing does not read. It now reads each arc at 1.44 fF
 plus the pin's capacitance, by linear interpolation along the table, as
 static timing does, and fails on an output without a capacitance
-(``tests/cases/view_arcs.sh`` has three new cases, 22 in all; run by hand
-on 2026-12-22, all 22 give the expected verdict, and with the old reading
-the three new ones miss). Both uses were run again on the eleventh pass's clean rebuild on
+(``tests/cases/view_arcs.sh`` has three new inputs with four checks, 23
+checks in all; run by hand on 2026-12-22, all 23 give the expected result,
+and with the old reading three of the four new checks miss). Both uses were run again on the eleventh pass's clean rebuild on
 2026-12-22, with paths timed anew:
 
 - The tile's views (pin capacitances 0.35 to 1.79 fF), ``make
