@@ -137,3 +137,15 @@ flow and the records of its runs) outside the working tree, with an empty
 HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 11:26 UTC
 on 2026-12-22, with no other flow run on the machine. It passed in 525 s
 (``make -j3 test``; lock N/A in the clone).
+
+Arc reading
+-----------
+
+``.ci/run`` was run from a fresh clone of ``2426856`` (the view arc check
+that reads each arc at the load plus the pin's capacitance, and its
+records) outside the working tree, with an empty HOME and only PATH,
+FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 15:49 UTC on 2026-12-22, with
+no other flow run on the machine. It passed in 579 s (``make -j3 test``;
+lock N/A in the clone). The later commits of that session change records
+only. ``make test`` does not run ``tests/cases/view_arcs.sh``; it was run
+by hand (``view-arcs.rst``, *Where timing reads the arcs*).
