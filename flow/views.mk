@@ -100,8 +100,16 @@ $(TOP_HANDOFF)/dvs_top_%.lib: $(TOP)/final/dvs_top.odb $(TOP_TILE_VIEWS)/dvs_til
 # earliest and latest paths as its views are written, one corner a session,
 # and tools/view_arcs.py reports the cell derates that cover every arc under a
 # parent's 0.95 and 1.05 (the integration notes, Known limits).
+# Then check the arcs themselves: each, read at 1.44 fF plus its pin's
+# capacitance, must lie within HANDOFF_ARC_LIMIT ps of the top's latest path
+# at 1.44 fF without derates (tools/port_wires.tcl, tools/port_wire_gaps.py).
+# Models written after a timing report in the same session kept the
+# constraints' 5 fF port load and lay 5.6 to 15.9 ps above their paths;
+# written first, they lie 0.1 to 1.7 ps below.
 .PHONY: report-handoff-arcs
-report-handoff-arcs: $(VIEW_CORNERS:%=$(TOP_HANDOFF)/dvs_top_%.lib) tools/view_arcs_top.tcl tools/view_arcs.py
+HANDOFF_ARC_LIMIT := 3
+report-handoff-arcs: $(VIEW_CORNERS:%=$(TOP_HANDOFF)/dvs_top_%.lib) tools/view_arcs_top.tcl tools/view_arcs.py \
+  tools/port_wires.tcl tools/port_wire_gaps.py
 	mkdir -p $(TOP_HANDOFF)/arcs
 	$(foreach c,$(VIEW_CORNERS),INPUT=$(TOP)/final/dvs_top.odb SPEF=$(TOP)/final/dvs_top.spef SDC=constraints/dvs_top.func.sdc \
 	  CORNERS=$(c) MACRO_LIBS_$(shell echo $(c) | tr a-z A-Z)="$(TOP_KIT)/lib/NLDM/fakeram7_256x32.lib \
@@ -110,6 +118,14 @@ report-handoff-arcs: $(VIEW_CORNERS:%=$(TOP_HANDOFF)/dvs_top_%.lib) tools/view_a
 	  || { tail -n 5 $(TOP_HANDOFF)/arcs/$(c).log; exit 1; }; tail -n 1 $(TOP_HANDOFF)/arcs/$(c).log;)
 	python3 tools/view_arcs.py --out $(TOP_HANDOFF)/arcs --parent 0.95 1.05 \
 	  $(foreach c,$(VIEW_CORNERS),$(c)=$(TOP_HANDOFF)/dvs_top_$(c).lib:$(TOP_HANDOFF)/arcs/$(c).paths.tsv)
+	$(foreach c,$(VIEW_CORNERS),INPUT=$(TOP)/final/dvs_top.odb SPEF=$(TOP)/final/dvs_top.spef SDC=constraints/dvs_top.func.sdc \
+	  CORNERS=$(c) MACRO_LIBS_$(shell echo $(c) | tr a-z A-Z)="$(TOP_KIT)/lib/NLDM/fakeram7_256x32.lib \
+	  $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_TILE_VIEWS)/dvs_tile_$(c).lib" OUTPUT=$(TOP_HANDOFF)/arcs/$(c).wires.tsv \
+	  $(VIEW_OPENROAD) tools/port_wires.tcl > $(TOP_HANDOFF)/arcs/$(c).wires.log 2>&1 \
+	  || { tail -n 5 $(TOP_HANDOFF)/arcs/$(c).wires.log; exit 1; }; \
+	  python3 tools/port_wire_gaps.py --limit $(HANDOFF_ARC_LIMIT) $(TOP_HANDOFF)/arcs/$(c).tsv $(TOP_HANDOFF)/arcs/$(c).wires.tsv \
+	  > $(TOP_HANDOFF)/arcs/$(c).gaps.txt || { cat $(TOP_HANDOFF)/arcs/$(c).gaps.txt; exit 1; }; \
+	  echo "$(c): `tail -n 1 $(TOP_HANDOFF)/arcs/$(c).gaps.txt`";)
 
 # Run the check on views spoiled on purpose
 check-views-cases: views-top

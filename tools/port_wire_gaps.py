@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare the Liberty models' output arcs with the underated latest paths.
 
-Usage: port_wire_gaps.py ARCS_TSV WIRES_TSV
+Usage: port_wire_gaps.py [--limit PS] ARCS_TSV WIRES_TSV
 
 ARCS_TSV is a table that tools/view_arcs.py writes (output, edge,
 view_arc_ps, ...); WIRES_TSV is what tools/port_wires.tcl writes for the
@@ -10,6 +10,11 @@ spread of (model arc - underated latest arrival), of the wire delay from the
 last cell to the port, of (model arc - arrival at that cell), their
 correlation, and the five arcs furthest below their paths. A missing edge in
 either file, or a line that does not parse, is an error (exit status 1).
+
+With --limit, the model's arcs must equal the paths: every arc that lies more
+than PS picoseconds from its underated latest arrival, above or below, is
+listed, and the script ends with "PORT WIRE GAPS FAIL" (exit status 1).
+Without it the figures are only printed.
 """
 import math
 import statistics
@@ -22,24 +27,39 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: port_wire_gaps.py ARCS_TSV WIRES_TSV")
+    args = sys.argv[1:]
+    limit = None
+    if args[:1] == ["--limit"]:
+        if len(args) < 2:
+            fail("--limit needs a value")
+        try:
+            limit = float(args[1])
+        except ValueError:
+            fail(f"--limit {args[1]} is not a number")
+        if not limit >= 0:
+            fail(f"--limit {args[1]} is negative")
+        args = args[2:]
+    if len(args) != 2:
+        fail("usage: port_wire_gaps.py [--limit PS] ARCS_TSV WIRES_TSV")
     arcs = {}
     try:
-        with open(sys.argv[1]) as handle:
+        with open(args[0]) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
                 if number == 1 and fields[0] == "output":
                     continue
                 arcs[(fields[0], fields[1])] = float(fields[2])
         rows = []
-        with open(sys.argv[2]) as handle:
+        with open(args[1]) as handle:
             for line in handle:
                 name, edge, port, driver, at_driver, wire = line.rstrip("\n").split("\t")
                 if (name, edge) not in arcs:
                     fail(f"{name} {edge} has no model arc")
                 arc = arcs.pop((name, edge))
-                rows.append((arc - float(port), float(wire), arc - float(at_driver), name, edge, driver))
+                row = (arc - float(port), float(wire), arc - float(at_driver), name, edge, driver)
+                if not all(math.isfinite(value) for value in row[:3]):
+                    fail(f"{name} {edge}: a figure is not a finite number")
+                rows.append(row)
     except (OSError, ValueError, IndexError) as error:
         fail(str(error))
     if arcs:
@@ -64,6 +84,16 @@ def main():
     print("furthest below their paths (gap, wire, arc minus last cell, output, edge, last cell):")
     for row in sorted(rows)[:5]:
         print("  %.1f %.1f %.1f %s %s %s" % row)
+    if limit is None:
+        return
+    outside = [row for row in rows if abs(row[0]) > limit]
+    if outside:
+        print(f"more than {limit:.1f} ps from their paths (gap, wire, arc minus last cell, output, edge, last cell):")
+        for row in sorted(outside, key=lambda row: -abs(row[0]))[:10]:
+            print("  %.1f %.1f %.1f %s %s %s" % row)
+        print(f"PORT WIRE GAPS FAIL: {len(outside)} of {len(rows)} arcs lie more than {limit:.1f} ps from their paths")
+        sys.exit(1)
+    print(f"port wire gaps pass: every arc within {limit:.1f} ps of its path")
 
 
 if __name__ == "__main__":

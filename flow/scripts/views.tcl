@@ -66,9 +66,14 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "views: port budgets referenced to [sta::get_full_name $pin]"
 }
 
-# Write this corner's timing model
+# Write this corner's timing model, and report the session's timing after it
+# Timing computed ahead of the model writer keeps the constraints' 5 fF port
+# load in every clock-to-output arc: the writer removes the load, and the
+# drivers' delays are not computed again (OpenSTA's issue 455, "Output-port
+# external load changes don't invalidate the driver delay"). Written after
+# reports, the top's arcs lay 10 to 16 ps above the latest paths at no load.
+write_timing_model -library_name $library -cell_name $design $output
+puts "views: wrote $output, library $library"
 report_clock_latency -digits 1
 report_checks -path_delay max -format summary
 report_checks -path_delay min -format summary
-write_timing_model -library_name $library -cell_name $design $output
-puts "views: wrote $output, library $library"
