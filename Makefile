@@ -148,7 +148,16 @@ check-shares: $(TILE)/place/dvs_tile.odb $(TOP)/place/dvs_top.odb
 # The top's synthesis there reads tile views written from the placed tile.
 .PHONY: ci-function-top ci-function-tile ci-flow
 test:
-	$(MAKE) TILE_VIEW_SOURCE=$(TILE)/place/dvs_tile.odb ci-function-top ci-function-tile ci-flow
+	$(MAKE) TILE_VIEW_SOURCE=$(TILE)/place/dvs_tile.odb ci-function-top ci-function-tile ci-flow check-cases
+
+# The project's own comparison scripts on the small and broken inputs of
+# tests/cases, each of which must give its expected verdict
+.PHONY: check-cases
+check-cases:
+	@failed=0; for script in tests/cases/*.sh; do echo "== $$script"; \
+	  bash $$script || failed=$$((failed + 1)); done; \
+	  if [ $$failed -ne 0 ]; then echo "CASES FAIL: $$failed case scripts missed"; exit 1; fi; \
+	  echo "CASES PASS: every case script gave its expected verdicts"
 
 ci-function-top:
 	signoff run signoff/dvs_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
