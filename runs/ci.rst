@@ -149,3 +149,15 @@ no other flow run on the machine. It passed in 579 s (``make -j3 test``;
 lock N/A in the clone). The later commits of that session change records
 only. ``make test`` does not run ``tests/cases/view_arcs.sh``; it was run
 by hand (``view-arcs.rst``, *Where timing reads the arcs*).
+
+Case scripts in the test command
+--------------------------------
+
+``.ci/run`` was run from a fresh clone of ``9490e68`` (the top views
+written before any timing report, the 3 ps rule on the top's arcs, and
+``make check-cases`` in ``make test``) outside the working tree, on a
+replaced machine, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE set, from 19:29 UTC on 2026-12-22, with no other flow run on
+the machine. It passed in 579 s (``make -j3 test``; lock N/A in the
+clone), and its ``make check-cases`` ran all five case scripts of
+``tests/cases``, each with its expected verdicts.

@@ -65,7 +65,10 @@ not move. The top's hand-off models need 0.900 early and 1.078 late at SS
 the release (``view-arcs.rst``). These figures read each arc at the first
 point of its load table; read where timing reads them, the same build's
 models need 0.892 early and 1.043 late at SS (``view-arcs.rst``, *Where
-timing reads the arcs*).
+timing reads the arcs*). Those models kept the constraints' 5 fF port load
+in every arc; written before any timing report, the same build's models
+need 0.913 early and 1.063 late at SS (``view-arcs.rst``, *Why the top's
+arcs lay above its paths*).
 
 Clean repetition
 ----------------

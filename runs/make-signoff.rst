@@ -352,3 +352,43 @@ on 8 threads. A repair stage trial on 6 threads and both levels'
 So the eleventh pass's flow repeats its recorded result from a clean clone,
 with flat timing and every project check passing. The top is still not
 signed off: the wells item stays a ``tool:`` row.
+
+Eleventh pass on a new machine
+------------------------------
+
+The machine was replaced before this run, and ``/var/cache`` started empty:
+no database, view or report of an earlier build was on it. ``make -j3
+signoff`` was started at 16:32:37 UTC on 2026-12-22 under ``/usr/bin/time``
+in a fresh clone of ``27fb1f4`` (the eleventh pass's flow and records),
+with an empty build folder of its own and every stage on 8 threads, with
+nothing else running for most of the time.
+
+- ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF PASS**, 27 checks,
+  its record check 18 of 18 with every figure equal to the recorded one
+  (setup +17.272 ps, hold +3.426 ps, 128,280 um of wire, 4,859 um2).
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces,
+  the first at (429.381, 129.06) um), and its record check passed 18 of 18
+  with the recorded figures: setup +20.461 ps and hold +5.919 ps at SS,
+  hold +8.357 ps at TT and +10.071 ps at FF, 109.05 mW, 304,869 um of
+  wire, port skew 30.9 ps, clock skew 140.3 ps, IR drop 1.48%.
+- The project's checks: flat timing **passed** (4 sessions in 249 s; setup
+  +17.3 ps and hold +5.9 ps at SS, hold +3.4 ps at FF); view arcs (smallest
+  hold margin 0.7 ps at SS), the tiles' clock pin transition, floorplan,
+  shares, scan shift (36 of 36 chains, 5 of 5 SRAMs unchanged), reset,
+  clock gating, wells, the GDS merge and both views checks passed. The
+  top's hand-off arcs read the recorded derates (0.892 early, 1.043 late
+  at SS) with the views script of that commit, which the next section of
+  ``view-arcs.rst`` corrects.
+- The whole took **2 h 28 min 34 s** (16:32:37 to 19:01:11 UTC), exit
+  status 0, peak resident size 16.6 GB.
+
+No database of the recorded build was left to compare bytes with. For the
+next such comparison, the SHA-256 sums (first 16 digits) of this build's
+final DEF and netlist: ``dvs_top.def`` 482d6b2302a9af87, ``dvs_top.v``
+3dbb8b133dd64272, ``dvs_tile.def`` f7da5f323825b334, ``dvs_tile.v``
+969679521c0fe4d4.
+
+So on a different machine of the same kind, the eleventh pass's flow gives
+the recorded figures of both levels from a clean clone. The top is still
+not signed off: the wells item stays a ``tool:`` row.

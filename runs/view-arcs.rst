@@ -284,10 +284,88 @@ of ``tools/port_wires.tcl`` at 1.44 fF on the same build: every arc lies
 at the first point they lay 12.6 below to 14.7 above. The long ``scan_out``
 port wires (up to 21.7 ps on this build) no longer put an arc below its
 path: the pin's capacitance of up to 10.4 fF carries the net's load into
-the reading. Why the arcs lie a steady 10 to 16 ps above the underated
-path was not traced.
+the reading. Why the arcs lay a steady 10 to 16 ps above the underated
+path is traced in *Why the top's arcs lay above its paths*, below.
 
 For a parent this moves the hand-off figure from setup to hold: the early
 derate has to be stronger (0.892 against 0.900), and the late one can be
 weaker (1.043 against 1.078), since no arc reads setup better than the
-top's paths. The integration notes (*Known limits*) give the new figures.
+top's paths. The integration notes (*Known limits*) gave these figures
+until the fix below.
+
+Why the top's arcs lay above its paths
+--------------------------------------
+
+``flow/scripts/views.tcl`` ran ``report_clock_latency`` and two
+``report_checks`` before ``write_timing_model``. The reports time the top
+with its constraints' ``set_load 5`` on every output. The model writer then
+takes the port loads off to find each output's arrival with no outside
+load, but OpenSTA does not compute the drivers' delays again when an
+output's load changes: the delays of the report, at 5 fF, stay in every
+arc. The tile's views script had met this before and writes its model
+first (``fourth-pass.rst``); the top's did not. OpenSTA's issue 455
+("Output-port external load changes don't invalidate the driver delay
+(stale timing)", parallaxsw/OpenSTA) describes the same invalidation.
+
+Shown on 2026-12-22 in two ways:
+
+- A one-flop netlist with a 20 fF port net (``sta`` 3.1.0, by hand): with a
+  ``report_checks`` ahead of the writer, the rising arc's first table
+  value is 117.09 ps; without it, 99.91 ps. In the same session, a
+  ``set_load 0`` after a report left the arrival at the 5 fF figure until
+  the SPEF was read again.
+- The eleventh pass's routed top, rebuilt on a new machine
+  (``make-signoff.rst``), slow corner: the model written with the reports
+  ahead differs from the model written first in all 612 arcs and in
+  nothing else, by 12 to 14 ps at the first table point (``pair_valid``
+  rising 863.67 against 849.80 ps).
+
+The fix writes the model first and reports after it. The LEF, both
+netlists, the SPEF and the GDS of the hand-off set come out the same bytes;
+only the three Liberty models change. ``make report-handoff-arcs`` now
+also times each output's latest path at 1.44 fF without derates
+(``tools/port_wires.tcl``) and fails when an arc, read at 1.44 fF plus its
+pin's capacitance, lies more than 3 ps from it
+(``tools/port_wire_gaps.py --limit 3``; ``tests/cases/port_wire_gaps.sh``
+gives it 14 cases, and four edited copies of the script were each caught).
+On the same build, model arc minus the underated latest arrival, 612 arcs
+a corner:
+
+======  ============================  ============================
+Corner  Written after the reports     Written first
+======  ============================  ============================
+SS      +10.4 to +15.9 (median 13.4)  -1.7 to -0.1 (median -0.2)
+        fails the 3 ps rule           passes
+TT      +7.4 to +11.7 (median 9.1)    -1.5 to -0.1 (median -0.2)
+FF      +5.6 to +9.8 (median 6.5)     -1.7 to -0.1 (median -0.2)
+======  ============================  ============================
+
+The arcs that now lie up to 1.7 ps below their paths end on the long
+``scan_out`` port nets (9 to 22 ps of wire): the writer's table, read by
+linear interpolation at the pin's lumped capacitance, falls slightly short
+of the routed wire's delay. The 3 ps limit stands above that and below the
+5.6 ps of the smallest shift that the stale load gave.
+
+What a parent reads changes with it (``tools/view_arcs.py`` under 0.95 and
+1.05, the same paths):
+
+======  ==========================  ==========================
+Corner  Written after the reports   Written first
+======  ==========================  ==========================
+SS      hold up to 44.6 ps better,  hold up to 30.6 ps better
+        setup at least 5.3 worse;   (``pair_valid`` falling),
+        0.892 early, 1.043 late     setup up to 9.6 better;
+                                    0.913 early, 1.063 late
+TT      0.893 early, 1.043 late     0.914 early, 1.063 late
+                                    (hold 22.1, setup 7.1 better)
+FF      0.893 early, 1.042 late     0.916 early, 1.064 late
+                                    (hold 17.5, setup 5.9 better)
+======  ==========================  ==========================
+
+The stale load had made the arcs pessimistic for setup and so had hidden
+that a parent's 5% does not cover the top's own late derates (the SRAMs'
+1.10, the tiles' 1.07): with the true arcs, 1.064 late is needed, and
+0.913 early covers hold. The integration notes (*Known limits*) give 0.913
+early and 1.064 late, which cover every arc at every corner. Release 1.0's
+top models and every earlier pass's were written with the reports ahead,
+so their arcs carry the same 5 fF load.

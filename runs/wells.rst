@@ -263,3 +263,11 @@ pass's clean rebuild (``signoff run signoff/dvs_top.toml --only lvs``,
 signoff 1.6d, 180 s): the same 1,040 pieces, the first at (429.381,
 129.06) um, with the same hint, the six other lvs items passing, and the
 note that the tile is traced to its pins and not checked inside.
+
+On 2026-12-22, on a replaced machine, the whole top run of a clean clone's
+``make signoff`` of the eleventh pass (``make-signoff.rst``, *Eleventh pass
+on a new machine*; signoff 1.6d) repeated it once more: the same 1,040
+pieces, the first at (429.381, 129.06) um, with the same hint and the six
+other lvs items passing. ``make check-wells`` passed in the same run (130
+n-well pieces of the tile and 1,449 of the top, each reaching a tap; the
+GDS merge check's three parts passed).

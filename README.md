@@ -40,7 +40,10 @@ all the top's registers, as sign-off does; port skew falls from 39.4 to
 pass repeated the recorded top byte for byte, the tile's DEF, netlist,
 views and GDS too: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the
 wells row alone, both record checks 18 of 18, flat timing and every project
-check passing (`runs/make-signoff.rst`, *Eleventh pass*).
+check passing (`runs/make-signoff.rst`, *Eleventh pass*). On a replaced
+machine, with no earlier build left, another clean clone's run gave both
+levels' recorded figures again in 2 h 28 min (*Eleventh pass on a new
+machine*).
 
 Open items are listed
 in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
@@ -73,11 +76,15 @@ one hold path at FF (-0.84 ps), and its flat timing read hold -1.2 ps
 (`runs/make-signoff.rst`). Release 1.0's top figures therefore rest on a
 build that one clean run repeated and one did not. The Liberty models of
 the release read hold at a parent's registers up to 37.4 ps better than the
-block's own paths, read at the first point of their load tables; read where
-timing reads them, at the load plus the pin's capacitance, the eleventh
-pass's models read up to 44.6 ps better (`runs/view-arcs.rst`, *Where
-timing reads the arcs*). `doc/integration.rst` (*Known limits*) gives the
-derates that cover them.
+block's own paths, read at the first point of their load tables. Those
+models, like every pass's up to the eleventh's first records, were written
+after a timing report in the same session and keep the constraints' 5 fF
+port load in each arc, 5.6 to 15.9 ps above the block's paths on the
+eleventh pass. Written before any report, the eleventh pass's models lie
+within 1.7 ps of its paths and read hold up to 30.6 ps better under 0.95
+(`runs/view-arcs.rst`, *Why the top's arcs lay above its paths*).
+`doc/integration.rst` (*Known limits*) gives the derates that cover them,
+0.913 early and 1.064 late.
 
 ## Targets and results
 
@@ -112,7 +119,8 @@ under it is generated.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the continuous-integration checks (the test command) |
+| `make test` | the continuous-integration checks (the test command), `make check-cases` among them |
+| `make check-cases` | every comparison script's case file in `tests/cases` (small and broken inputs, each with its expected verdict) |
 | `make bench` | `signoff run` of the testbench at the top level |
 | `make tile-place` | tile synthesis, floorplan, scan, power grid and placement |
 | `make tile-cts`, `make tile-route`, `make tile-eco`, `make tile-final` | the tile's clock tree, routing, repair on the routed database, fill, extraction, netlist and GDS |
@@ -128,8 +136,8 @@ under it is generated.
 | `make check-view-arcs` | the tile views' clock-to-output arcs, read at the load plus the pin's capacitance as timing reads them, under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth to eleventh; `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models |
-| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the eleventh pass's the last, are recorded in `runs/make-signoff.rst` |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models, which fails when an arc lies more than 3 ps from the top's own latest path without derates |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the eleventh pass's on a new machine the last, are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
 clone with an empty HOME it took 17 to 20 minutes on this machine while other
