@@ -172,6 +172,22 @@ orientation and every group: the two lists are the same. The difference
 lies in the order of some stored list that the DEF does not show, and was
 not traced further; the figures, the views and the layout do not change.
 
+On 2026-12-22, on the replaced machine, the tile's global route stage was
+run twice more from the clean rebuild's clock tree database, each on its
+own 8 threads, side by side, with the stage's own command. Both read the
+same figures (setup -35.3 ps before the repair and +5.0 ps after, hold
+-0.7 and +8.0 ps). ``global_unrepaired.odb`` and the guide file are the
+same bytes in both runs and in the rebuild; ``global.odb`` of the first
+run is the same bytes as the rebuild's, and the second run's differs from
+both in 642 bytes. So the difference is run to run, and it comes in with
+the repair that follows the first global route, not with the machine or the
+build's order. ``openroad`` sessions run by hand then listed, for both
+runs' databases, every net with its type, flags, pins in order and guides
+(layer and box, in order), every cell with its master, place, orientation,
+status, source and module, every object's id and properties, and the
+global route grid's capacity and usage on every layer and cell: the lists
+are the same. Where the 642 bytes lie was not found.
+
 What is open
 ------------
 
