@@ -271,3 +271,10 @@ pieces, the first at (429.381, 129.06) um, with the same hint and the six
 other lvs items passing. ``make check-wells`` passed in the same run (130
 n-well pieces of the tile and 1,449 of the top, each reaching a tap; the
 GDS merge check's three parts passed).
+
+Later on 2026-12-22 (20:35 UTC), on the same machine, the lvs group alone
+was run on that clean rebuild's final top (``signoff run
+signoff/dvs_top.toml --only lvs``, signoff 1.6d, 173 s): the same 1,040
+pieces, the first at (429.381, 129.06) um, with the same hint, the six other
+lvs items passing, and the note that the tile is traced to its pins and not
+checked inside. This is the nineteenth try.
