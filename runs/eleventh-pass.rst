@@ -186,7 +186,47 @@ runs' databases, every net with its type, flags, pins in order and guides
 (layer and box, in order), every cell with its master, place, orientation,
 status, source and module, every object's id and properties, and the
 global route grid's capacity and usage on every layer and cell: the lists
-are the same. Where the 642 bytes lie was not found.
+are the same. Where the 642 bytes lie was not found in that session.
+
+Later on 2026-12-22 (20:40 to 21:40 UTC) the bytes were read. ``cmp -l``
+puts 582 of the 642 in one stretch of 7.3 kB near 20.1 MB, and the other
+60 in short lists at 1.19 to 1.53 MB and 14.2 MB whose 32-bit values lie
+between 13,993 and 14,603. An ``openroad`` session listed every pin's
+preferred access points with their ids, points and layers, and every
+guide with its id: the guides' ids are the same in both runs, and so are
+every access point's place, layer and access; only the ids of the 14
+access points of four cells (``_32233_``, ``_32313_``, ``_32321_``,
+``_32701_``) come in another order, ids from 14,499 to 14,603. The
+difference is thus the order in which the router's pin access stores the
+access points of cells that the repair touched: on a global-route
+parasitic estimate, each repair move asks the router to update the pin
+access of the moved cells. Three trials of the stage from the same clock
+tree database, each run twice side by side with the stage's own command
+(``openroad``, 8 threads unless said), showed that it does not follow the
+thread count, and that no step of the stage's own removes it:
+
+=====================================  ==============  =====================
+Trial                                  Bytes between   Cells whose access
+                                       the two runs    points change order
+=====================================  ==============  =====================
+stage as committed (above)             642             4
+one thread for both incremental        642             4 (the same four)
+routes after the repair
+one thread for the first pin access,   438             2 (``_32233_``,
+which the repair's updates reuse                       ``_32313_``)
+(14 min in place of 1 min 45 s)
+a full pin access again after the      928             2 (the same)
+repair, 7 threads
+=====================================  ==============  =====================
+
+In every trial the guide file (the same bytes as the rebuild's), the
+figures (setup -35.3 ps before the repair and +5.0 after, hold -0.7 and
++8.0 ps), and the ``openroad`` lists of every net with its pins and
+guides, every cell with its master, place and module, and every access
+point's place and layer were the same in both runs and across the trials. The order is the tool's and
+not the thread count's; the flow keeps the stage as it is, since the DEF,
+netlist, views and GDS that it leads to repeat byte for byte. Why the
+router picks that order was not read in its source.
 
 What is open
 ------------
@@ -197,7 +237,10 @@ What is open
 - The repair after routing moves clock arrivals by up to 9.4 ps (above).
   This is listed, not fixed.
 - The tile's databases from the global route on are not repeated byte for
-  byte, although their DEF, netlist, views and GDS are (above).
+  byte, although their DEF, netlist, views and GDS are (above): the
+  router's pin access stores the access points of a few cells that the
+  repair moved in another order from run to run, whatever the thread
+  count.
 - The feeder pipelines still stretch along the spine (``fourth-pass.rst``),
   and the top's hand-off models still miss part of the ``scan_out`` port
   wires (``view-arcs.rst``), as before.
