@@ -1,7 +1,7 @@
 Petrolia-DVS design review
 ==========================
 
-The first version of the plan was reviewed once, before design work started.
+The first version of the plan was reviewed before design work started.
 The reviews were independent and were given only the requirements and the
 plan. Each one hunted one kind of failure through the whole design: ordinary
 operation (two reviews), limits, errors and mode changes, and the budgets. A
@@ -123,8 +123,8 @@ their ``+test`` argument.
      - Each bump is a 16 um pad of feed points on the M9 straps, and the top
        keeps 2.5% of the drop. The top's share is checked at the power measured
        in the sustained workload (*IR drop*, *Throughput figures*).
-     - top IR check, at the power of the workload (not run yet: the top is
-       placed, not routed)
+     - top IR check, at the power of the workload (1.48% at 109.05 mW in the
+       eleventh pass's top sign-off run, ``runs/eleventh-pass.rst``)
    * - Enable path out of step with the ingress stages. The two-cycle enable
        path lines up with the two ingress stages only if the enable spine
        register samples ``cand_valid`` straight from the port.
@@ -132,8 +132,10 @@ their ``+test`` argument.
      - The enable register samples ``cand_valid`` at the port (*Pipeline enable
        and reset distribution*).
      - top placement run, timing from the port through the enable spine
-       register to the capture flops (open: the first placed top misses setup
-       by up to 137 ps on port paths into the sequencer's other registers)
+       register to the capture flops (the first placed top missed setup by up
+       to 137 ps on port paths into the sequencer's other registers; the
+       eleventh pass's top sign-off run meets setup in every mode and corner,
+       +20.5 ps at SS)
    * - Feeder stages short by a product. A scale factor for the impact
        parameter from a table is a second product in series, so the feeder
        would need two more stages than the latency table had.
@@ -253,7 +255,7 @@ time with its derate, the clock-gating share (about 95% estimated) and the
 0.5% tile share of the IR drop. At ``QW`` 12, the width now set, the same
 table sums to 49, and one quotient bit a stage would give 55.
 
-A later change to the architecture is reviewed in the same way and added here.
+Later changes to the RTL are listed below with the cases that called for them.
 
 Review of the second pass
 -------------------------
@@ -298,7 +300,8 @@ lock,design,bench``), all eleven passing with ``crossings_per_window`` 1.0 and
        synthesis ties the tiles' pins and the spine has eight registers fewer.
        The spine still reads lane A's word number from the feeder's line for
        ``op_first``. The tile's sign-off keeps the pins as unread inputs.
-     - testbench runs. The flow has not been run on the change.
+     - testbench runs, and every top built from the fourth pass on, whose
+       RTL holds the change
 
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^

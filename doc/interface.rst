@@ -27,7 +27,7 @@ Port            Width  Direction  Edge   Clock  Budget       Meaning
 ``l1a_bx``      8      in         south  clk    420 ps in    bits 7:0 of the accepted crossing's ``bx``
 ``ro_valid``    1      out        south  clk    400 ps out   ``ro_data`` holds a ring entry
 ``ro_data``     128    out        south  clk    400 ps out   ring entry, laid out as ``pair_data``
-``ro_bx``       8      out        south  clk    450 ps out   the ``l1a_bx`` of the accept that ``ro_data`` answers
+``ro_bx``       8      out        south  clk    400 ps out   the ``l1a_bx`` of the accept that ``ro_data`` answers
 ``ro_ready``    1      in         south  clk    420 ps in    the receiver takes ``ro_data``
 ``sts_flags``   4      out        south  clk    450 ps out   sticky flags ``CAND``, ``CFG``, ``ORBIT``, ``L1A``
                                                              (bits 0 to 3)
@@ -321,12 +321,12 @@ Cycle        Phase                       At the tile pins
 ===========  ==========================  ======================================================
 8 + k        8 + k of the ACTIVE window  word k's two lines on ``op_data``, with ``op_valid``
 8            8 of the ACTIVE window      ``op_first`` high
-46           18 of the next window       ``res_valid`` high for one cycle, result on ``res_data``
+45           17 of the next window       ``res_valid`` high for one cycle, result on ``res_data``
 ===========  ==========================  ======================================================
 
 ``op_valid`` is low in every other cycle. ``pipe_en`` is high from phase 1 of
 an ACTIVE or DRAIN window to phase 0 of the next window. A held window delays
-``res_valid`` by 28 cycles, and the pulse stays in phase 18. ``res_data`` is
+``res_valid`` by 28 cycles, and the pulse stays in phase 17. ``res_data`` is
 defined only in the cycle of ``res_valid``.
 
 For a write to a tile register, ``op_cfg`` is high for one cycle with the value

@@ -595,8 +595,8 @@ and latency*, and must be at most 56.
 Floorplan
 ---------
 
-Tiles sit in two rows of four, 8 um apart, on either side of a horizontal
-spine. The lower row is placed R0 with its pins on the north edge, and the
+Tiles sit in two rows of four, about 8 um apart (at most 10 um, 7.83 um on
+the placed top), on either side of a horizontal spine. The lower row is placed R0 with its pins on the north edge, and the
 upper row is mirrored (MX) with its pins on the south edge, so every tile's
 pins face the spine. The spine widens at both ends into full-height heads.
 

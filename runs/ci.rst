@@ -148,7 +148,7 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 15:49 UTC on 2026-12-22, with
 no other flow run on the machine. It passed in 579 s (``make -j3 test``;
 lock N/A in the clone). The later commits of that session change records
 only. ``make test`` does not run ``tests/cases/view_arcs.sh``; it was run
-by hand (``view-arcs.rst``, *Where timing reads the arcs*).
+outside make (``view-arcs.rst``, *Where timing reads the arcs*).
 
 Case scripts in the test command
 --------------------------------

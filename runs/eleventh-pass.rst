@@ -10,7 +10,10 @@ router lays the tree's long wires, in place of M5. Its port balance
 the mean of all the top's flops, which is what sign-off and the port
 budgets use, in place of the port registers' own mean. Both changes are in
 commit ``621b2cf``. The tile, the constraints and every other script are
-the tenth pass's.
+the tenth pass's. Later, the hand-off views' script
+(``flow/scripts/views.tcl``) was changed to write each timing model before
+any timing report (commit ``3642304``), which changes the top's hand-off
+models only.
 
 Why
 ---
@@ -132,7 +135,8 @@ session of their own and splicing their wiring back in, was not tried.
 Timing views, one corner a session
 ----------------------------------
 
-The kit notes for this flow warn that a block's timing views must be
+The sign-off command's notes on closing (``signoff help closing``,
+*asap7, at 20,000 cells and more*) warn that a block's timing views must be
 written with one corner loaded a session: with several corners loaded, the
 fast view gets the slow corner's clock-to-output delay and hides hold
 misses at the parent. The tile views here are already written that way.
@@ -152,9 +156,12 @@ The wells item was tried again three times with signoff 1.6d on the
 build above: within its whole run, with ``signoff run
 signoff/dvs_top.toml --only lvs`` on its final top (198 s), and within its
 ``--release`` run (``release.rst``, *Eleventh pass*); a fourth time within
-the clean clone's whole run. Each lists the same 1,040 pieces, the first at
-(429.381, 129.06) um, and notes that the tile is traced to its pins and not
-checked inside (``wells.rst``).
+the clean clone's whole run, and a fifth with the lvs group alone on that
+clone's final top. On a replaced machine it was tried twice more, within a
+new clean clone's whole run and with the lvs group alone on its final top.
+Each lists the same 1,040 pieces, the first at (429.381, 129.06) um, and
+notes that the tile is traced to its pins and not checked inside
+(``wells.rst``, *Tried again*).
 
 The tile's databases in the clean clone
 ---------------------------------------
@@ -181,7 +188,7 @@ same bytes in both runs and in the rebuild; ``global.odb`` of the first
 run is the same bytes as the rebuild's, and the second run's differs from
 both in 642 bytes. So the difference is run to run, and it comes in with
 the repair that follows the first global route, not with the machine or the
-build's order. ``openroad`` sessions run by hand then listed, for both
+build's order. ``openroad`` sessions outside the flow then listed, for both
 runs' databases, every net with its type, flags, pins in order and guides
 (layer and box, in order), every cell with its master, place, orientation,
 status, source and module, every object's id and properties, and the
@@ -241,9 +248,12 @@ What is open
   router's pin access stores the access points of a few cells that the
   repair moved in another order from run to run, whatever the thread
   count.
-- The feeder pipelines still stretch along the spine (``fourth-pass.rst``),
-  and the top's hand-off models still miss part of the ``scan_out`` port
-  wires (``view-arcs.rst``), as before.
+- The feeder pipelines still stretch along the spine (``fourth-pass.rst``).
+- The top's hand-off models, written before any timing report since commit
+  ``3642304``, lie within 1.7 ps of the top's own latest paths. The arcs
+  furthest below them end on the long ``scan_out`` port nets, whose routed
+  wire the models do not carry in full (``view-arcs.rst``, *Why the top's
+  arcs lay above its paths*).
 
 Layout
 ------

@@ -52,7 +52,7 @@ placed band from x 31 to 480 um holds 17,579 cells of 2,601 um2 in its
 8,122 um2, 32% (an ``openroad`` query of the placed database, run after the
 fourth pass), under the placer's 0.6 density target. The pipeline's ends are
 fixed 230 um apart, the table SRAMs' pins in the west head and the spine
-register placed by hand at the band's centre for the operand bus, and the
+register placed by script at the band's centre for the operand bus, and the
 wirelength-driven placer spreads the stages between them, each over about
 230 um divided by the number of stages. The data has to cross that distance
 in any placement, and spread over the stages it costs each stage a share of

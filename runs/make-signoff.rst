@@ -378,8 +378,8 @@ nothing else running for most of the time.
   shares, scan shift (36 of 36 chains, 5 of 5 SRAMs unchanged), reset,
   clock gating, wells, the GDS merge and both views checks passed. The
   top's hand-off arcs read the recorded derates (0.892 early, 1.043 late
-  at SS) with the views script of that commit, which the next section of
-  ``view-arcs.rst`` corrects.
+  at SS) with the views script of that commit, which ``view-arcs.rst``
+  corrects (*Why the top's arcs lay above its paths*).
 - The whole took **2 h 28 min 34 s** (16:32:37 to 19:01:11 UTC), exit
   status 0, peak resident size 16.6 GB.
 

@@ -79,7 +79,8 @@ hold WNS, FF                +3.4 ps
 clock insertion, SS         231.8 ps, register skew 29.0 ps
 clock slew                  33.0 ps
 cells placed                36,048 (33,941 after synthesis)
-cell area, utilization      4,859 um2, 66.6% of a 7,337.2 um2 core
+cell area, utilization      4,859 um2 in a 7,337.2 um2 core, 66.6% by the
+                            run's utilization figure
 wire                        128,285 um, 331,872 vias
 power, workload             8.44 mW (clock 1.89 mW)
 static IR drop              0.09% (0.63 mV)
@@ -187,7 +188,7 @@ Weaknesses
 - Several stages were run again after script changes without rebuilding
   earlier stages whose scripts did not change in effect (global routing's
   optional settings, the repair stage's swap and judgement). Their outputs
-  were given new times by hand so that make would not rebuild them. The
+  were given new times (``make -t``) so that make would not rebuild them. The
   pair scheduler's group function came after the tile was synthesized; the
   tile's sign-off run holds the routed netlist equivalent to that text.
 

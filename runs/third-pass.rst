@@ -218,7 +218,7 @@ Weaknesses
 - The setup swap stage takes every cell on paths within 20 ps, 60 cells here;
   SLVT stays at 0.3% of the top's cells, far under the 28% cap, but leakage
   was not compared.
-- Several stage outputs were given new times by hand (``make -t``) after
+- Several stage outputs were given new times (``make -t``) after
   script changes that did not change them in effect: the tile's stages after
   the repair stage's options and judgement rule changed, and the top's
   repair rounds after the judgement rule changed. The reasoning is in the

@@ -168,7 +168,7 @@ corner, and its latest up to 1.5% longer. Derating the tile's cell by that
 spread in the top's constraints (0.89 early, that is 0.95 x 0.937, and 1.07
 late, 1.05 x 1.019) covers every arc: the same paths and views give hold
 margins of 3.1 ps or more and setup margins of 1.2 ps or more at every
-corner (``tools/view_arcs.py`` run by hand with those constraints). Flat
+corner (``tools/view_arcs.py`` run outside make with those constraints). Flat
 timing has no tile cell, so the lines leave it unchanged. The top must be
 built again with these constraints, since its repair and sign-off then see
 less hold slack on the paths out of the tiles; that build is the fifth pass
@@ -210,7 +210,7 @@ FF      27.0 ps   9.1 to 13.8 ps        10.0 ps   +17.0 ps
 
 The sixth pass's pins (its sign-off run's timing tables) spread from 17 ps
 (FF) to 167 ps (SS), the top of the range at ``u_tile_1`` behind its 147 um wire; their
-means, taken by hand from those tables, are 49.4 ps (SS) and 41.4 ps (FF),
+means, read from those tables, are 49.4 ps (SS) and 41.4 ps (FF),
 13.4 and 14.4 ps from the constants, so the rule would have failed there
 too. Setting the constants to the eighth pass's means and building the top
 again (the views are inputs of the top's synthesis and of every later
@@ -247,7 +247,7 @@ value at that capacitance is the arrival at the port with no outside load;
 each further point adds the driving cell's own delay change for the extra
 load. Static timing reads the table at the total capacitance of the net
 outside, the model pin's own capacitance included. An ``sta`` session run
-by hand on 2026-12-22 showed it: the eleventh pass's slow model in a
+outside the flow on 2026-12-22 showed it: the eleventh pass's slow model in a
 one-instance netlist, ``pair_valid`` loaded with 1.44 fF, read a net of
 5.81 fF (the pin's 4.37 plus 1.44) and a delay of 225.427 ps with an ideal
 clock. The table at 5.808 fF gives 876.13 ps, and less the model's
@@ -260,7 +260,7 @@ with a value that timing does not read. It now reads each arc at 1.44 fF
 plus the pin's capacitance, by linear interpolation along the table, as
 static timing does, and fails on an output without a capacitance
 (``tests/cases/view_arcs.sh`` has three new inputs with four checks, 23
-checks in all; run by hand on 2026-12-22, all 23 give the expected result,
+checks in all; run outside make on 2026-12-22, all 23 give the expected result,
 and with the old reading three of the four new checks miss). Both uses were run again on the eleventh pass's clean rebuild on
 2026-12-22, with paths timed anew:
 
@@ -309,7 +309,7 @@ first (``fourth-pass.rst``); the top's did not. OpenSTA's issue 455
 
 Shown on 2026-12-22 in two ways:
 
-- A one-flop netlist with a 20 fF port net (``sta`` 3.1.0, by hand): with a
+- A one-flop netlist with a 20 fF port net (``sta`` 3.1.0, outside the flow): with a
   ``report_checks`` ahead of the writer, the rising arc's first table
   value is 117.09 ps; without it, 99.91 ps. In the same session, a
   ``set_load 0`` after a report left the arrival at the 5 fF figure until

@@ -179,7 +179,7 @@ are.
 The stream step was then changed: ``flow/scripts/stream_top.py`` replaces the
 flow's ``def2stream.py`` at the top and reads the tile's GDS with KLayout's
 ``SkipNewCell``. Streamed from the third pass's DEF with it, the top's GDS
-passes all three parts (``build/lead/merge_check_test.log``, 173 s)::
+passes all three parts (a scratch run of the check, 173 s)::
 
     gds merge: part a, tile cell the same as the tile's GDS: PASS
     gds merge: part b, every row filled: PASS
@@ -277,4 +277,4 @@ was run on that clean rebuild's final top (``signoff run
 signoff/dvs_top.toml --only lvs``, signoff 1.6d, 173 s): the same 1,040
 pieces, the first at (429.381, 129.06) um, with the same hint, the six other
 lvs items passing, and the note that the tile is traced to its pins and not
-checked inside. This is the nineteenth try.
+checked inside. This is the eighteenth retry.

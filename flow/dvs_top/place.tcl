@@ -145,7 +145,7 @@ foreach port [get_ports sts_flags*] {
   set pin_x [expr {max($pin_x, [[$bterm getBBox] xMin])}]
 }
 lappend held {*}[place_array $flag_registers $pin_x [$core yMin] 1 4]
-puts "place: [llength $held] spine and capture registers placed by hand"
+puts "place: [llength $held] spine and capture registers placed by script"
 
 # Place globally, timing driven
 # The core is mostly tiles and free channels, so a fixed density keeps the

@@ -45,12 +45,13 @@ machine, with no earlier build left, another clean clone's run gave both
 levels' recorded figures again in 2 h 28 min (*Eleventh pass on a new
 machine*).
 
-Open items are listed
-in `signoff/pending`. The RTL is frozen (commit `e954271`, see the specification's *Tile outline*); four
-changes after freeze, each with its reason in its commit message and in the
-design review, copied the pair scheduler's select registers, made that code
-readable to Icarus, held the SRAMs' write enables off in scan shift, and
-tied the operand line's unread index field.
+Open items are listed in `signoff/pending`. The RTL is frozen (commit
+`e954271`, see the specification's *Tile outline*). Four changes after
+freeze each give their reason in their commit message. Two in the tile
+copied the pair scheduler's select registers (the specification's *Tile
+outline*) and made that code readable to Icarus. Two at the top held the
+SRAMs' write enables off in scan shift and tied the operand line's unread
+index field (the design review, *Review of the second pass*).
 
 ## Release 1.0
 
@@ -83,8 +84,8 @@ port load in each arc, 5.6 to 15.9 ps above the block's paths on the
 eleventh pass. Written before any report, the eleventh pass's models lie
 within 1.7 ps of its paths and read hold up to 30.6 ps better under 0.95
 (`runs/view-arcs.rst`, *Why the top's arcs lay above its paths*).
-`doc/integration.rst` (*Known limits*) gives the derates that cover them,
-0.913 early and 1.064 late.
+`doc/integration.rst` (*Known limits*) gives the derates that cover the
+eleventh pass's models written first, 0.913 early and 1.064 late.
 
 ## Targets and results
 
@@ -99,13 +100,13 @@ Figures name the run that made them; the records are in `runs/`.
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
 | Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
-| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% used after routing | tile sign-off run |
+| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% utilization after routing, the sign-off run's figure (4,859 um2 of cells in a 7,337.2 um2 core) | tile sign-off run |
 | Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
 | SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.4% of the top's after the swap stage | `make check-shares`; the top's cell counts after the swap stage of the ninth and tenth passes (`runs/ninth-pass.rst`, `runs/tenth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth to eleventh pass (`runs/clock-gating.rst`, `runs/make-signoff.rst`) |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth to eleventh pass (`runs/fourth-pass.rst`, `runs/ninth-pass.rst`, `runs/make-signoff.rst`; the measure in `runs/clock-gating.rst`, whose figures are an earlier netlist's) |
 | Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.48% at 109.05 mW | tile sign-off run, top sign-off run of the eleventh pass (`runs/eleventh-pass.rst`) |
 | Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the eleventh pass |
-| Outputs known after reset | no unknown | all six outputs known from R-5 | `make check-reset` |
+| Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` |
 | Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth to sixth and the eighth to eleventh pass (`runs/wells.rst`, `runs/make-signoff.rst`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
 
@@ -140,8 +141,8 @@ under it is generated.
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the eleventh pass's on a new machine the last, are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
-clone with an empty HOME it took 17 to 20 minutes on this machine while other
-flow runs shared its cores.
+clone with an empty HOME its recent runs took 515 to 677 s, and 989 s while a
+top build shared the cores (`runs/ci.rst`).
 
 ## Contents
 
