@@ -161,3 +161,14 @@ PYTHON_EXE set, from 19:29 UTC on 2026-12-22, with no other flow run on
 the machine. It passed in 579 s (``make -j3 test``; lock N/A in the
 clone), and its ``make check-cases`` ran all five case scripts of
 ``tests/cases``, each with its expected verdicts.
+
+Documents and the placement log line
+------------------------------------
+
+``.ci/run`` was run from a fresh clone of ``2d478a0`` (documents brought
+in line with the records, and the top's placement stage printing "placed
+by script" in its log) outside the working tree, with an empty HOME and
+only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 22:01 UTC on
+2026-12-22, while a clean clone's ``make -j3 signoff`` shared the cores. It
+passed in 593 s (``make -j3 test``; lock N/A in the clone), with the five
+case scripts of ``tests/cases`` giving their expected verdicts.
