@@ -94,5 +94,7 @@ top, eleventh, clean run    final        +20.5       0      +5.9 slow   \-      
 flat, eleventh, clean run   final        +17.3       0      +3.4 fast   \-         \-          \-          eleventh-pass
 top, 11th, new machine      final        +20.5       0      +5.9 slow   \-         0           3,556       make-signoff
 flat, 11th, new machine     final        +17.3       0      +3.4 fast   \-         \-          \-          make-signoff
+top, 11th, views fix        final        +20.5       0      +5.9 slow   \-         0           3,556       make-signoff
+flat, 11th, views fix       final        +17.3       0      +3.4 fast   \-         \-          \-          make-signoff
 top, eleventh, keep clocks  eco          \-          \-     \-          \-         32,968      \-          eleventh-pass
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -392,3 +392,49 @@ final DEF and netlist: ``dvs_top.def`` 482d6b2302a9af87, ``dvs_top.v``
 So on a different machine of the same kind, the eleventh pass's flow gives
 the recorded figures of both levels from a clean clone. The top is still
 not signed off: the wells item stays a ``tool:`` row.
+
+Eleventh pass with the views fix
+--------------------------------
+
+``make -j3 signoff`` was started at 22:01:57 UTC on 2026-12-22 under
+``/usr/bin/time`` in a fresh clone of ``2d478a0``, on the same machine as
+the run above, with an empty build folder of its own and every stage on 8
+threads. Beside the eleventh pass's flow, this commit holds the hand-off
+views script that writes each timing model before any timing report, the
+3 ps rule of ``make report-handoff-arcs`` and the documents' corrections.
+A CI run shared the cores for its first ten minutes.
+
+- ``signoff run signoff/dvs_tile.toml`` ended **SIGNOFF PASS**, 27 checks,
+  its record check 18 of 18.
+- ``signoff run signoff/dvs_top.toml`` ended **SIGNOFF OPEN**, 28 checks
+  passing, with lvs open on its wells item alone (the same 1,040 pieces),
+  and its record check passed 18 of 18: setup +20.461 ps and hold
+  +5.919 ps at SS, hold +8.357 ps at TT and +10.071 ps at FF, 109.05 mW,
+  304,869 um of wire, port skew 30.9 ps, clock skew 140.3 ps, IR drop
+  1.48%.
+- The project's checks: flat timing **passed** (setup +17.3 ps and hold
+  +5.9 ps at SS, hold +3.4 ps at FF); view arcs, the tiles' clock pin
+  transition, floorplan, shares, scan shift (36 of 36 chains, 5 of 5 SRAMs
+  unchanged), reset, clock gating (91.1%), wells, the GDS merge and both
+  views checks passed. ``make report-handoff-arcs`` passed at all three
+  corners (``port wire gaps pass: every arc within 3.0 ps of its path``),
+  with the derates 0.913 early and 1.063 late at SS, 0.914 and 1.063 at
+  TT, 0.916 and 1.064 at FF, as in the integration notes.
+- The whole took **2 h 27 min 04 s**, exit status 0, peak resident size
+  16.8 GB.
+
+Against the build of the run above: the final DEF and netlist of both
+levels have the same SHA-256 sums (``dvs_top.def`` 482d6b2302a9af87,
+``dvs_top.v`` 3dbb8b133dd64272, ``dvs_tile.def`` f7da5f323825b334,
+``dvs_tile.v`` 969679521c0fe4d4), the top's final database is the same
+bytes, the top's three hand-off models are the same apart from their date
+lines, and both GDS files hold the same layout (KLayout's ``LayoutDiff``;
+their bytes differ in the time stamps). The tile's databases from the
+global route on differ, 204 bytes at global route and 556 in the routed and
+final databases, as the eleventh pass's record explains (*The tile's
+databases in the clean clone*).
+
+So the committed flow, with the hand-off views fix, gives the recorded
+figures of both levels from a clean clone, and the new arc rule passes
+inside ``make signoff``. The top is still not signed off: the wells item
+stays a ``tool:`` row.

@@ -278,3 +278,9 @@ signoff/dvs_top.toml --only lvs``, signoff 1.6d, 173 s): the same 1,040
 pieces, the first at (429.381, 129.06) um, with the same hint, the six other
 lvs items passing, and the note that the tile is traced to its pins and not
 checked inside. This is the eighteenth retry.
+
+Within the whole top run of a clean clone's ``make signoff`` of ``2d478a0``
+(``make-signoff.rst``, *Eleventh pass with the views fix*; signoff 1.6d),
+the item listed the same 1,040 pieces, the first at (429.381, 129.06) um,
+with the same hint and the six other lvs items passing, and ``make
+check-wells`` passed in the same run. This is the nineteenth retry.

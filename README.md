@@ -43,7 +43,10 @@ wells row alone, both record checks 18 of 18, flat timing and every project
 check passing (`runs/make-signoff.rst`, *Eleventh pass*). On a replaced
 machine, with no earlier build left, another clean clone's run gave both
 levels' recorded figures again in 2 h 28 min (*Eleventh pass on a new
-machine*).
+machine*). A clean clone of commit `2d478a0`, which adds the hand-off views
+fix below, repeated both levels' final DEF and netlist and the top's
+database byte for byte, with the 3 ps rule on the top's arcs passing
+(*Eleventh pass with the views fix*).
 
 Open items are listed in `signoff/pending`. The RTL is frozen (commit
 `e954271`, see the specification's *Tile outline*). Four changes after
@@ -138,7 +141,7 @@ under it is generated.
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models, which fails when an arc lies more than 3 ps from the top's own latest path without derates |
-| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the eleventh pass's on a new machine the last, are recorded in `runs/make-signoff.rst` |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the one with the hand-off views fix the last, are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
 clone with an empty HOME its recent runs took 515 to 677 s, and 989 s while a
