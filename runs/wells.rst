@@ -284,3 +284,11 @@ Within the whole top run of a clean clone's ``make signoff`` of ``2d478a0``
 the item listed the same 1,040 pieces, the first at (429.381, 129.06) um,
 with the same hint and the six other lvs items passing, and ``make
 check-wells`` passed in the same run. This is the nineteenth retry.
+
+On 2026-12-23 (00:59 UTC), on the same machine, the lvs group alone was
+run again on the final top of the clean rebuild on a new machine
+(``signoff run signoff/dvs_top.toml --only lvs``, signoff 1.6d, 174 s; that
+top's final DEF and database are the same bytes as the views-fix rebuild's):
+the same 1,040 pieces, the first at (429.381, 129.06) um, with the same
+hint, the six other lvs items passing, and the note that the tile is traced
+to its pins and not checked inside. This is the twentieth retry.
