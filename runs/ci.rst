@@ -172,3 +172,13 @@ only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 22:01 UTC on
 2026-12-22, while a clean clone's ``make -j3 signoff`` shared the cores. It
 passed in 593 s (``make -j3 test``; lock N/A in the clone), with the five
 case scripts of ``tests/cases`` giving their expected verdicts.
+
+Twentieth wells retry
+---------------------
+
+``.ci/run`` was run from a fresh clone of ``a7582d6`` (the wells row's
+twentieth retry in ``signoff/pending`` and ``runs/wells.rst``) outside the
+working tree, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE set, from about 01:10 UTC on 2026-12-23, with no other flow run
+on the machine. It passed in 578 s (``make -j3 test``; lock N/A in the
+clone).
