@@ -617,3 +617,72 @@ East head   ring buffer SRAM with pins facing west; pair pins on the east edge,
 
 SRAMs are placed R0 or MY only. Tiles route M1 to M6, with pins on M5 and
 supply straps on M6. The top routes M1 to M7, and M8 and M9 carry power only.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a functional fix after
+tape-out can be made by changing metal and vias alone. A cluster holds the
+cells that such fixes usually need: a second inverter or buffer to restore
+polarity or drive, the two-input functions to gate or merge a term, an
+exclusive OR to flip a condition, a complex gate to fold an enable into a
+term, and a scan flop and a clock gate for a missing register stage.
+
+=========  =========================  ===================================================
+Role       Cell                       Use
+=========  =========================  ===================================================
+``inv2a``  ``INVx2_ASAP7_75t_L``      inversion, or with ``inv2b`` a non-inverting repeater
+``inv2b``  ``INVx2_ASAP7_75t_L``      as ``inv2a``
+``inv4``   ``INVx4_ASAP7_75t_L``      inversion with drive for a longer net
+``buf2``   ``BUFx2_ASAP7_75t_L``      delay or isolation of a load
+``buf4``   ``BUFx4_ASAP7_75t_L``      repeater for a longer net
+``nand2``  ``NAND2x1_ASAP7_75t_L``    two-input function
+``nor2``   ``NOR2x1_ASAP7_75t_L``     two-input function
+``and2``   ``AND2x2_ASAP7_75t_L``     gating a term with a condition
+``or2``    ``OR2x2_ASAP7_75t_L``      merging two terms
+``xor2``   ``XOR2x2_ASAP7_75t_L``     conditional inversion
+``xnor2``  ``XNOR2x2_ASAP7_75t_L``    equality of two bits
+``aoi21``  ``AOI21x1_ASAP7_75t_L``    and-or term in one stage
+``oai21``  ``OAI21x1_ASAP7_75t_L``    or-and term in one stage
+``sdff``   ``SDFHx1_ASAP7_75t_L``     register stage, the same scan flop as the logic's
+``icg``    ``ICGx1_ASAP7_75t_R``      clock gate, the same cell as ``dvs_clock_gate``
+``tiehi``  ``TIEHIx1_ASAP7_75t_L``    constant one for a fix, connected to nothing
+``tielo``  ``TIELOx1_ASAP7_75t_L``    holds every input of the cluster low
+=========  =========================  ===================================================
+
+A cluster is 17 cells and 2.0 um2, laid in two adjacent rows about 3.7 um
+long. The logic cells use LVT, so the spares do too, apart from the clock gate,
+which matches the design's own gates.
+
+The tile has 24 clusters on a grid of six columns by four rows, one at the
+centre of each equal part of the core (17.5 by 17.5 um), so no logic cell lies
+farther than 20 um from a cluster, measured along the axes between cell
+centres. The top has 15 clusters: eight spread evenly along the spine's
+centre line from the first tile column to the last, and seven in the heads.
+The west head has one on the spine's line between the north and south table
+SRAMs, one below them and one above them. The east head has two in the strip
+between the tiles and the ring buffer SRAM, 26 um below and above the spine's
+line, one below that SRAM and one above it. No logic cell of the top lies
+farther than 40 um from a cluster. The spares are about 1% of each level's
+standard cells (408 in the tile, 255 at the top).
+
+Every spare is named ``spare_<cluster>_<role>``, with tile clusters ``r0c0``
+to ``r3c5`` (row from the south, column from the west) and top clusters
+``spine0`` to ``spine7`` (west to east), ``west0`` to ``west2`` and ``east0``
+to ``east3`` (south to north). The cluster's low tie drives the net
+``spare_<cluster>_low``, which ties every input of the cluster, the flop's
+``CLK``, ``D``, ``SE`` and ``SI`` and the clock gate's ``CLK``, ``ENA`` and
+``SE`` among them. Every output is left open. The spare flops and clock gates
+therefore never toggle, are on no clock tree and on no scan chain.
+
+The clusters are placed by the placement stage of each level before the
+timing-driven global placement, fixed (``FIRM``) and marked ``dont_touch``, so
+the logic is placed around them, every row stays filled and tapped, and no
+repair stage resizes, moves or removes them. Because ``global_connect`` skips
+``dont_touch`` cells, the placement stage connects their supply pins itself.
+``make check-spares`` holds each final layout to these rules.
+
+A fix clears ``dont_touch`` on the spares it uses, takes their inputs off the
+cluster's low net, connects them, and routes only the nets it changed. The
+sign-off command's ``frozen`` group then compares the result with the released
+layout, keeping the base layers, pins, pin order and outline.

@@ -89,7 +89,7 @@ proc buffer_far_clock_sinks {distance buffer_cell} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [$net isDoNotTouch]} {
       continue
     }
     lassign [$driver getAvgXY] ok driver_x driver_y

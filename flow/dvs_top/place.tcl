@@ -147,6 +147,31 @@ foreach port [get_ports sts_flags*] {
 lappend held {*}[place_array $flag_registers $pin_x [$core yMin] 1 4]
 puts "place: [llength $held] spine and capture registers placed by script"
 
+# Place the spare clusters, eight along the spine and seven in the heads
+# The east head has two in the strip between the tiles and the ring buffer
+# SRAM, one below that SRAM and one above it. The west head has one on the
+# spine's line between the north and south table SRAMs, one below them and
+# one above them.
+source flow/scripts/spares.tcl
+set spine_x0 [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] xMin}]]
+set spine_x1 [tcl::mathfunc::max {*}[lmap inst $tiles {[$inst getBBox] xMax}]]
+set pitch [expr {($spine_x1 - $spine_x0) / 8}]
+set clusters {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend clusters [list spine$index [ord::dbu_to_microns [expr {int($spine_x0 + ($index + 0.5) * $pitch)}]] \
+    [ord::dbu_to_microns $spine_mid]]
+}
+set west_x [ord::dbu_to_microns [expr {([$core xMin] + $spine_x0) / 2}]]
+set east_x [ord::dbu_to_microns [expr {($spine_x1 + [$core xMax]) / 2}]]
+set strip_x [ord::dbu_to_microns [expr {$spine_x1 + [ord::microns_to_dbu 6.0]}]]
+set bottom_y [expr {[ord::dbu_to_microns [$core yMin]] + 15.0}]
+set top_y [expr {[ord::dbu_to_microns [$core yMax]] - 15.0}]
+set middle_y [ord::dbu_to_microns $spine_mid]
+lappend clusters [list west0 $west_x $bottom_y] [list west1 $west_x $middle_y] [list west2 $west_x $top_y]
+lappend clusters [list east0 $east_x $bottom_y] [list east1 $strip_x [expr {$middle_y - 26.0}]] \
+  [list east2 $strip_x [expr {$middle_y + 26.0}]] [list east3 $east_x $top_y]
+place_spares $clusters $reports/spare_clusters.txt
+
 # Place globally, timing driven
 # The core is mostly tiles and free channels, so a fixed density keeps the
 # logic packed along the spine instead of spread to fill the heads.

@@ -77,8 +77,9 @@ proc clock_arrival {inst_name} {
   if {$pin eq ""} {
     return ""
   }
+  # A flop that no clock reaches, such as a spare, reads an infinite arrival
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
     return ""
   }
   return $arrival

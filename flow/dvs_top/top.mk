@@ -93,7 +93,7 @@ $(TOP)/pdn/dvs_top.odb: $(TOP)/scan/dvs_top.odb flow/dvs_top/pdn.tcl $(TOP_SCRIP
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(TOP_MACROS) $(OPENROAD) flow/dvs_top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/dvs_top/spine_paths.tcl flow/dvs_top/spine_tree.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
+$(TOP)/place/dvs_top.odb: $(TOP)/pdn/dvs_top.odb flow/dvs_top/place.tcl flow/scripts/spares.tcl flow/dvs_top/spine_paths.tcl flow/dvs_top/spine_tree.tcl constraints/dvs_top.func.sdc $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_top.func.sdc CORNERS="slow fast" $(TOP_MACROS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/dvs_top/place.tcl 2>&1 | tee $(@D)/place.log

@@ -51,6 +51,11 @@ if {[ord::get_db_block] ne "NULL"} {
   source $platform_dir/setRC.tcl
 }
 
+# Silence global_connect's note on each spare cell
+# The spares are dont_touch, so global_connect passes over them, and the
+# placement stage connects their supplies itself.
+suppress_message ODB 383
+
 # Read the constraints again on the annotated parasitics, where the stage asks
 # at_mean_arrival takes as the port budgets' reference the register nearest
 # the mean clock arrival when the SDC is read, and sign-off reads its SPEF

@@ -12,6 +12,22 @@ set reports [file dirname $::env(OUTPUT)]
 remove_buffers
 report_cell_mix place
 
+# Place the spare clusters on a grid of six columns by four rows
+source flow/scripts/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set pitch_x [expr {[ord::dbu_to_microns [$core dx]] / 6}]
+set pitch_y [expr {[ord::dbu_to_microns [$core dy]] / 4}]
+set clusters {}
+for {set row 0} {$row < 4} {incr row} {
+  for {set column 0} {$column < 6} {incr column} {
+    lappend clusters [list r${row}c${column} \
+      [expr {$core_x0 + ($column + 0.5) * $pitch_x}] [expr {$core_y0 + ($row + 0.5) * $pitch_y}]]
+  }
+}
+place_spares $clusters $reports/spare_clusters.txt
+
 # Place globally, timing driven
 # The target density leaves a fifth of the free area above the lower bound,
 # as the stock flow does. The placer's own repair only weights the nets and is

@@ -98,7 +98,7 @@ proc remove_dangling {net} {
 }
 
 # Stitch the scan flops into chains ordered by placement
-# Flops are split into vertical strips of equal count, one a chain. Each chain
+# Spare flops stay off the chains. Flops are split into vertical strips of equal count, one a chain. Each chain
 # runs south through the west half of its strip and back north through the
 # east half, so it starts and ends near the pins on the north edge. SDFH has
 # only QN, so every link inverts. The chain file records each chain's order.
@@ -106,7 +106,7 @@ proc scan_stitch {count report} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
@@ -166,7 +166,7 @@ proc scan_stitch {count report} {
 }
 
 # Stitch the scan flops into chains that start and end at the east edge
-# At the top the chain pins sit on the east head, and the flops lie along the
+# Spare flops stay off the chains. At the top the chain pins sit on the east head, and the flops lie along the
 # spine. Flops are ranked by x from the east, and chain c takes every rank
 # whose remainder is c. It runs west through the even ones of its share and
 # back east through the odd ones, so both its ends are near the pins and no
@@ -175,7 +175,7 @@ proc scan_stitch_east {count report} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
