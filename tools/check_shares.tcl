@@ -7,6 +7,9 @@
 # clock gate whose enable cone reaches a register loaded from ENABLE_PORT.
 # At the top the enable starts at the sequencer's spine register, so give
 # ENABLE_REGISTER (an instance name pattern) there instead.
+# Spare flops (named spare_* and clocked by a tie cell) are never clocked and
+# are no part of the function, so the gated share leaves them out. The SLVT
+# share counts them as cells.
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -25,6 +28,7 @@ proc counted {inst} {
 # SLVT share
 set cells 0
 set slvt 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   if {![counted $inst]} {
     continue
@@ -33,9 +37,13 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
     incr slvt
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
 }
 set slvt_share [expr {100.0 * $slvt / $cells}]
 puts [format "SLVT %d of %d cells, %.1f%% (limit 28%%)" $slvt $cells $slvt_share]
+puts "spare cells counted among the cells of the SLVT share: $spare_cells"
 if {$slvt_share > 28.0} {
   incr failures
 }
@@ -56,6 +64,19 @@ proc is_flop {inst} {
 
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Spare cell, named spare_* and clocked by a tie cell
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_inst $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]}]
 }
 
 set sources {}
@@ -162,9 +183,14 @@ proc clock_gate_of {flop} {
 
 set flops 0
 set gated 0
+set spare_flops 0
 set verdicts {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -182,6 +208,7 @@ foreach inst [$block getInsts] {
 }
 set gated_share [expr {100.0 * $gated / $flops}]
 puts [format "gated by the global enable in this level: %d of %d flops, %.1f%%" $gated $flops $gated_share]
+puts "spare flops left out of the gated share, never clocked: $spare_flops"
 
 # The target is the whole block's: add the hardened tiles' own counts
 if {[info exists ::env(ADD_FLOPS)]} {

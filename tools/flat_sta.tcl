@@ -278,9 +278,35 @@ proc active_edge {vertex} {
   return $active
 }
 
+# Leave out the spare flops, named spare_* and clocked by a tie cell
+proc tied_spare {pin} {
+  if {![regexp {(^|/)spare_[^/]+/[^/]+$} [get_full_name $pin]]} {
+    return 0
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set clock_pins {}
+set spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied_spare $pin]} {
+    incr spares
+  } else {
+    lappend clock_pins $pin
+  }
+}
+puts "flat $label: $spares spare flops left out, their clock pins tied off"
+
 set registers 0
 set stopped {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin $clock_pins {
   incr registers
   set vertex [lindex [$pin vertices] 0]
   set edge [active_edge $vertex]
@@ -303,7 +329,7 @@ if {[llength $stopped] > 0} {
 # A register's insertion is the latest arrival of its clock's rising edge.
 # The top's own registers form one group and each tile's registers another.
 set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin $clock_pins {
   set name [get_full_name $pin]
   if {![regexp {^(u_tile_\d+)/} $name -> group]} {
     set group top

@@ -5,6 +5,8 @@
 # ENABLE_PORT. A gate counts as controlled by the global enable as in
 # tools/check_shares.tcl: its enable cone reaches a register loaded from the
 # enable port, or one named as the enable register.
+# Spare flops and clock gates (named spare_* and clocked by a tie cell) are
+# left out of the counts and totalled on a line of their own.
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -26,6 +28,19 @@ proc is_flop {inst} {
 
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Spare cell, named spare_* and clocked by a tie cell
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_inst $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]}]
 }
 
 # Find the enable registers
@@ -129,17 +144,25 @@ proc clock_gate_of {flop} {
   return "NULL"
 }
 
-# Count the flops behind each gate
+# Count the flops behind each gate, spares apart
 set flops 0
 set free 0
 set behind {}
+set spare_flops 0
+set spare_gates 0
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
+  if {[is_gate $inst] && [is_spare $inst]} {
+    incr spare_gates
+  } elseif {[is_gate $inst]} {
     dict incr behind [$inst getName] 0
   }
 }
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -174,7 +197,9 @@ foreach inst [$block getInsts] {
 }
 puts $channel "free $free"
 puts $channel "flops $flops"
+puts $channel "spare $spare_flops $spare_gates"
 close $channel
 puts [format "gate flops: %d gates, %d flops, %d behind gates the global enable controls (%.1f%%), %d on the free clock" \
   [dict size $behind] $flops $controlled [expr {100.0 * $controlled / max($flops, 1)}] $free]
+puts "gate flops: $spare_flops spare flops and $spare_gates spare clock gates left out"
 puts "gate flops: wrote $::env(OUTPUT)"

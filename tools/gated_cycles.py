@@ -61,11 +61,25 @@ tracing_on -scope "dvs_tb.dut.*_gate" -levels 1
 
 
 # Clock pin of every flop, back through buffers to a clock gate or a port.
-# Any other cell on the way leaves the flop untraced.
+# Any other cell on the way leaves the flop untraced. A spare flop, named
+# spare_* and clocked by a tie cell, is listed apart.
 FLOP_CLOCKS = r"""
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 puts "flop clocks: [$block getName] from $::env(INPUT)"
+
+proc tie_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [string match TIE* [[[$candidate getInst] getMaster] getName]]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
 
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -110,6 +124,10 @@ foreach inst [$block getInsts] {
     if {$pin ne "NULL"} {
       puts $channel "macro $name $kind [clock_source $pin]"
     }
+  } elseif {[string match spare_* $name] && [regexp {^(DFF|SDF)} $kind] && [tie_driver [$inst findITerm CLK]] ne ""} {
+    set tie [tie_driver [$inst findITerm CLK]]
+    puts $channel "spare $name $kind tied to [[$tie getMaster] getName] [$tie getName]"
+    dict incr counts spare
   } elseif {[string match DFFH* $kind] || [string match SDFH* $kind]} {
     set source [clock_source [$inst findITerm CLK]]
     puts $channel "flop $name $source"
@@ -159,7 +177,7 @@ def read_gates(path):
     """Gate table of one level, as written by tools/gate_flops.tcl."""
     if not Path(path).is_file():
         raise CheckFailed(f"missing gate list {path}")
-    level = {"gates": {}, "enables": [], "macros": {}, "free": None, "flops": None}
+    level = {"gates": {}, "enables": [], "macros": {}, "free": None, "flops": None, "spare": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if fields[:1] == ["gate"] and len(fields) == 4:
@@ -170,10 +188,12 @@ def read_gates(path):
             level["macros"][fields[1]] = fields[2]
         elif fields[:1] in (["free"], ["flops"]) and len(fields) == 2:
             level[fields[0]] = int(fields[1])
+        elif fields[:1] == ["spare"] and len(fields) == 3:
+            level["spare"] = (int(fields[1]), int(fields[2]))
         else:
             raise CheckFailed(f"{path}:{number}: unparsed line '{line}'")
-    if level["flops"] is None or level["free"] is None or not level["enables"]:
-        raise CheckFailed(f"{path} lacks its flop totals or enable registers")
+    if level["flops"] is None or level["free"] is None or level["spare"] is None or not level["enables"]:
+        raise CheckFailed(f"{path} lacks its flop totals, spare totals or enable registers")
     behind = sum(flops for flops, _ in level["gates"].values())
     if behind + level["free"] != level["flops"]:
         raise CheckFailed(f"{path}: {behind} gated and {level['free']} free flops do not add up to {level['flops']}")
@@ -187,9 +207,12 @@ def read_clocks(path, gates):
     flops = {}
     macros = {}
     untraced = []
+    spares = 0
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if fields[:1] == ["flop"] and len(fields) >= 4:
+        if fields[:1] == ["spare"] and len(fields) == 7:
+            spares += 1
+        elif fields[:1] == ["flop"] and len(fields) >= 4:
             name, kind, source = fields[1], fields[2], " ".join(fields[3:])
             if kind == "untraced" or kind not in ("gate", "port") or len(fields) != 4:
                 untraced.append(f"{name}: {kind} {source}")
@@ -219,6 +242,8 @@ def read_clocks(path, gates):
     if on_port != gates["free"] or len(flops) != gates["flops"]:
         raise CheckFailed(f"{path}: {len(flops)} flops, {on_port} on a port, "
                           f"the gate list has {gates['flops']} and {gates['free']}")
+    if spares != gates["spare"][0]:
+        raise CheckFailed(f"{path}: {spares} spare flops tied off, the gate list has {gates['spare'][0]}")
     ports = {source for kind, source in flops.values() if kind == "port"}
     if ports - {"clk"}:
         raise CheckFailed(f"{path}: flops clocked from ports {sorted(ports - {'clk'})}")
@@ -460,6 +485,8 @@ def main():
         openroad_level(out / "flop_clocks.tcl", database, out / f"{name}.clocks", {})
         clocks[name] = read_clocks(out / f"{name}.clocks", levels[name])
         say(f"{name}: {len(clocks[name][0])} flops traced to a gate or the clock port")
+        say(f"{name}: {levels[name]['spare'][0]} spare flops and {levels[name]['spare'][1]} spare clock gates "
+            f"left out, their clock pins tied off")
     tiles = sorted(inst for inst, master in levels["dvs_top"]["macros"].items() if master == "dvs_tile")
     if not tiles:
         raise CheckFailed("the top's gate list names no dvs_tile instance")

@@ -413,9 +413,14 @@ def run(options):
         scan_flops = {name for name, (cell, _) in module.instances.items() if cell in cells
                       and {"SE", "SI"} <= {pin.args[0] for pin in cells[cell][0].find("pin")}}
         say(f"{module.name} at {scope}: {len(scan_flops)} scan flops, {len(listed)} on recorded chains")
-        if scan_flops - listed:
-            failures.append(f"{module.name}: {len(scan_flops - listed)} scan flops on no recorded chain, "
-                            f"first {sorted(scan_flops - listed)[0]}")
+
+        # Leave out the spare flops, which the stitching keeps off the chains
+        spares = {name for name in scan_flops - listed if name.startswith("spare_")}
+        missing = scan_flops - listed - spares
+        say(f"{module.name} at {scope}: {len(spares)} spare scan flops left off the chains")
+        if missing:
+            failures.append(f"{module.name}: {len(missing)} scan flops on no recorded chain, "
+                            f"first {sorted(missing)[0]}")
     for chain in chains:
         if "inversions" not in chain:
             chain["inversions"] = [True] * chain["length"]
