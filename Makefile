@@ -60,7 +60,7 @@ $(TILE)/pdn/dvs_tile.odb: $(TILE)/scan/dvs_tile.odb flow/scripts/tile_pdn.tcl $(
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/tile_pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TILE)/place/dvs_tile.odb: $(TILE)/pdn/dvs_tile.odb flow/scripts/place.tcl constraints/dvs_tile.func.sdc $(TILE_SCRIPTS)
+$(TILE)/place/dvs_tile.odb: $(TILE)/pdn/dvs_tile.odb flow/scripts/place.tcl flow/scripts/spares.tcl constraints/dvs_tile.func.sdc $(TILE_SCRIPTS)
 	mkdir -p $(@D)
 	INPUT=$< OUTPUT=$@ SDC=constraints/dvs_tile.func.sdc SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) CLOCK_LAYERS=M4-M6 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(@D)/place.log
@@ -257,6 +257,26 @@ check-wells: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
 check-gating: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
 	python3 tools/gated_cycles.py --tile-db $(TILE)/final/dvs_tile.odb --top-db $(TOP)/final/dvs_top.odb
 
+# Spare cells of both final levels against their placed databases, then the
+# check on its own bad inputs, every one at the tile and one of each kind at the top
+.PHONY: check-spares
+check-spares: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
+	mkdir -p build/checks/spares
+	LEVEL=dvs_tile INPUT=$(TILE)/final/dvs_tile.odb PLACED=$(TILE)/place/dvs_tile.odb \
+	  CLUSTERS=$(TILE)/place/spare_clusters.txt SCAN_CHAINS=$(TILE)/place/scan_chains.txt MAX_DISTANCE=20 \
+	  openroad -no_init -no_splash -exit -threads 2 tools/check_spares.tcl | tee build/checks/spares/dvs_tile.txt
+	LEVEL=dvs_top INPUT=$(TOP)/final/dvs_top.odb PLACED=$(TOP)/place/dvs_top.odb \
+	  CLUSTERS=$(TOP)/place/spare_clusters.txt SCAN_CHAINS=$(TOP)/place/scan_chains.txt MAX_DISTANCE=40 \
+	  openroad -no_init -no_splash -exit -threads 2 tools/check_spares.tcl | tee build/checks/spares/dvs_top.txt
+	LEVEL=dvs_tile INPUT=$(TILE)/final/dvs_tile.odb PLACED=$(TILE)/place/dvs_tile.odb \
+	  CLUSTERS=$(TILE)/place/spare_clusters.txt SCAN_CHAINS=$(TILE)/place/scan_chains.txt MAX_DISTANCE=20 \
+	  OUT=build/checks/spares_cases/dvs_tile \
+	  openroad -no_init -no_splash -exit -threads 2 tests/cases/spares_bad_inputs.tcl | tee build/checks/spares/dvs_tile_cases.txt
+	LEVEL=dvs_top INPUT=$(TOP)/final/dvs_top.odb PLACED=$(TOP)/place/dvs_top.odb \
+	  CLUSTERS=$(TOP)/place/spare_clusters.txt SCAN_CHAINS=$(TOP)/place/scan_chains.txt MAX_DISTANCE=40 \
+	  OUT=build/checks/spares_cases/dvs_top CASES="wired_output cluster_removed chain_scan_in" \
+	  openroad -no_init -no_splash -exit -threads 2 tests/cases/spares_bad_inputs.tcl | tee build/checks/spares/dvs_top_cases.txt
+
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Under make -j the tile's run goes on beside the
 # top's build; the top's run follows it, since its levels check reads the
@@ -272,4 +292,15 @@ signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
 
 signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
-	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells
+	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells check-spares
+
+# Metal-only ECO trial on a copy of the routed tile: one spare inverter pair
+# wired into a net with room on setup and hold, only the changed nets routed
+# again, and the sign-off command's frozen group against the final tile
+.PHONY: spare-trial
+SPARE_TRIAL := $(TILE)/spare_trial
+spare-trial: $(TILE)/final/dvs_tile.odb flow/scripts/spare_eco_trial.tcl signoff/dvs_tile_spare_trial.toml
+	mkdir -p $(SPARE_TRIAL)
+	INPUT=$< OUTPUT=$(SPARE_TRIAL)/dvs_tile.odb SPEF=$(TILE)/final/dvs_tile.spef CLUSTER=r1c2 \
+	  $(TILE_STAGE) CORNERS=slow $(OPENROAD) flow/scripts/spare_eco_trial.tcl 2>&1 | tee $(SPARE_TRIAL)/trial.log
+	signoff run signoff/dvs_tile_spare_trial.toml --only frozen --out build/signoff/spare_trial
