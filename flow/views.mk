@@ -23,9 +23,12 @@ TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/dvs_top,.gds .lef .v .lvs.v .spe
 # Check each level's set against its routed netlist
 # The kit's SRAMs are abstracts with no layout, so their cells are empty in the
 # top's GDS.
-TILE_VIEW_CHECK := --design dvs_tile --pin-layers M5 --pin-edges north --blocked-layers M1-M6
+TILE_SUPPLY_LAYER := M6
+TOP_SUPPLY_LAYER := M9
+TILE_VIEW_CHECK := --design dvs_tile --pin-layers M5 --pin-edges north --blocked-layers M1-M6 \
+  --supply-layer $(TILE_SUPPLY_LAYER)
 TOP_VIEW_CHECK := --design dvs_top --pin-layers M4 M5 --pin-edges west east south --blocked-layers M1-M9 \
-  --empty-cells "fakeram*"
+  --empty-cells "fakeram*" --supply-layer $(TOP_SUPPLY_LAYER)
 
 views: views-tile views-top report-handoff-arcs
 
@@ -35,17 +38,24 @@ views-tile: $(TILE_HANDOFF_FILES) tools/check_views.py
 views-top: $(TOP_HANDOFF_FILES) tools/check_views.py
 	$(PYTHON_EXE) tools/check_views.py $(TOP_HANDOFF) $(TOP_VIEW_CHECK) 2>&1 | tee $(TOP_HANDOFF)/check.log
 
-# Copy the routed layouts, netlists and parasitics, and the sign-off constraints
-# The top's GDS already holds the tiles' layouts. The kit has one extraction
-# model, so each level gets one SPEF, read at every corner.
-$(TILE_HANDOFF)/dvs_tile.gds: $(TILE)/final/dvs_tile.gds
-	mkdir -p $(@D)
-	cp $< $@
+# Copy the routed layouts with VDD and VSS labelled
+# The kit's KLayout layer map puts each metal's text on datatype 2, and a
+# parent's LVS names the block's supplies from it. The tile's DEF pins give it
+# M6 labels already. The top has no supply pins, so its M9 straps are labelled
+# here. The final GDS stays as streamed, and the top's holds the tiles' layouts.
+$(TILE_HANDOFF)/dvs_tile.gds: $(TILE)/final/dvs_tile.gds flow/scripts/label_supplies.py
+	mkdir -p $(@D)/logs
+	$(PYTHON_EXE) flow/scripts/label_supplies.py $< $@ --design dvs_tile --layer $(TILE_SUPPLY_LAYER) \
+	  2>&1 | tee $(@D)/logs/gds.log
 
-$(TOP_HANDOFF)/dvs_top.gds: $(TOP)/final/dvs_top.gds
-	mkdir -p $(@D)
-	cp $< $@
+$(TOP_HANDOFF)/dvs_top.gds: $(TOP)/final/dvs_top.gds flow/scripts/label_supplies.py
+	mkdir -p $(@D)/logs
+	$(PYTHON_EXE) flow/scripts/label_supplies.py $< $@ --design dvs_top --layer $(TOP_SUPPLY_LAYER) \
+	  2>&1 | tee $(@D)/logs/gds.log
 
+# Copy the netlists and parasitics, and the sign-off constraints
+# The kit has one extraction model, so each level gets one SPEF, read at every
+# corner.
 $(TILE_HANDOFF)/dvs_tile.v $(TILE_HANDOFF)/dvs_tile.spef: $(TILE)/final/dvs_tile.odb
 	mkdir -p $(@D)
 	cp $(TILE)/final/$(@F) $@

@@ -10,6 +10,7 @@ import re
 import sys
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+NET_PROPERTY = 1
 CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
@@ -342,7 +343,69 @@ def check_sdc(check, path):
     check.say(f"{view}: {len(text.splitlines())} lines")
 
 
-def check_gds(check, path, design, instances, empty_cells):
+# Read a metal's drawing and label layers from the kit's layer map
+def kit_layers(metal):
+    path = os.path.join(KIT, "KLayout/asap7.lyt")
+    with open(path) as file:
+        pairs = dict(re.findall(r"'([\w.]+) : (\d+/\d+)'", file.read()))
+    if metal not in pairs or f"{metal}.LABEL" not in pairs:
+        raise ValueError(f"{path} maps no {metal} and {metal}.LABEL layers")
+    return [tuple(map(int, pairs[name].split("/"))) for name in (metal, f"{metal}.LABEL")]
+
+
+# Find each supply's label on a shape of its metal in the top cell
+# The flow's DEF reader gives each routed shape its net name as property 1. A
+# label on a shape named for another net fails, and one on unnamed shapes alone,
+# such as a via cell's, passes.
+def check_supply_labels(check, view, layout, db, supplies, metal_name):
+    (metal_layer, metal_type), (label_layer, label_type) = kit_layers(metal_name)
+    where = f"label layer {label_layer}/{label_type}"
+    metal = layout.find_layer(metal_layer, metal_type)
+    label = layout.find_layer(label_layer, label_type)
+    if metal is None:
+        check.fail(view, f"no {metal_name} layer {metal_layer}/{metal_type} to hold the supply labels")
+        return
+    top = layout.top_cell()
+    texts = [] if label is None else [shape.text for shape in top.shapes(label).each(db.Shapes.STexts)]
+    found = []
+    for supply in supplies:
+        labels = [text for text in texts if text.string == supply]
+        if not labels:
+            check.fail(view, f"no {supply} label on the {metal_name} {where} in {top.name}")
+            continue
+        on_net = []
+        shorted = False
+        for text in labels:
+            point = text.trans.disp
+            position = point.to_dtype(layout.dbu)
+            nets = set()
+            unnamed = 0
+            search = db.Box(point, point).enlarged(1)
+            shapes = top.begin_shapes_rec_touching(metal, search)
+            while not shapes.at_end():
+                shape = shapes.shape()
+                if shape.polygon is not None and shape.polygon.transformed(shapes.trans()).inside(point):
+                    if shape.property(NET_PROPERTY) is None:
+                        unnamed += 1
+                    else:
+                        nets.add(shape.property(NET_PROPERTY))
+                shapes.next()
+            if nets - {supply}:
+                check.fail(view, f"{supply} label at ({position.x:g}, {position.y:g}) um lies on "
+                                 f"{metal_name} of {'/'.join(sorted(nets - {supply}))}, not of {supply}")
+                shorted = True
+            elif nets or unnamed:
+                on_net.append(position)
+        if on_net and not shorted:
+            found.append(f"{supply} at ({on_net[0].x:g}, {on_net[0].y:g}) um")
+        elif not shorted:
+            position = labels[0].trans.disp.to_dtype(layout.dbu)
+            check.fail(view, f"{supply} label at ({position.x:g}, {position.y:g}) um lies on no {metal_name} shape")
+    if found:
+        check.say(f"{view}: supply labels {', '.join(found)} on {metal_name} shapes, {where}")
+
+
+def check_gds(check, path, design, instances, empty_cells, supply_layer):
     view = os.path.basename(path)
     try:
         import klayout.db as db
@@ -368,6 +431,8 @@ def check_gds(check, path, design, instances, empty_cells):
     box = layout.top_cell().dbbox() if len(tops) == 1 else None
     check.say(f"{view}: top cell {'/'.join(tops)}, {len(names)} cells"
               + (f", {box.width():g} x {box.height():g} um" if box else ""))
+    if len(tops) == 1:
+        check_supply_labels(check, view, layout, db, check.supplies, supply_layer)
 
 
 def main():
@@ -381,6 +446,7 @@ def main():
     parser.add_argument("--pin-edges", nargs="+", required=True, choices=["west", "east", "south", "north"])
     parser.add_argument("--blocked-layers", required=True, help="routing layers to be blocked, such as M1-M6")
     parser.add_argument("--empty-cells", nargs="*", default=[], help="layout cells that may be empty")
+    parser.add_argument("--supply-layer", required=True, help="metal whose label layer names the supplies, such as M6")
     args = parser.parse_args()
 
     check = Check(args.design, args.supplies)
@@ -420,7 +486,8 @@ def main():
             steps.append(("spef", lambda path: check_spef(check, path, design, ports)))
             for mode in args.modes:
                 steps.append((f"sdc_{mode}", lambda path: check_sdc(check, path)))
-            steps.append(("gds", lambda path: check_gds(check, path, design, instances, args.empty_cells)))
+            steps.append(("gds", lambda path: check_gds(check, path, design, instances, args.empty_cells,
+                                                        args.supply_layer)))
         except (ValueError, OSError) as error:
             check.fail(views["netlist"], f"unreadable: {error}")
         for key, step in steps:

@@ -9,6 +9,7 @@ import sys
 import tempfile
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools", "check_views.py")
+SUPPLIES = ("VDD", "VSS")
 
 
 def read(path):
@@ -76,6 +77,45 @@ def write_small_gds(path, name):
     cell = layout.create_cell(name)
     cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000))
     layout.write(path)
+    return 1
+
+
+# Rewrite the GDS with its top cell's supply labels changed
+def change_supply_labels(source, target, change):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    changed = 0
+    for index in layout.layer_indexes():
+        for shape in list(top.shapes(index).each(db.Shapes.STexts)):
+            if shape.text.string in SUPPLIES:
+                changed += change(shape, top.bbox())
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(target, options)
+    return changed
+
+
+def drop_label(shape, box):
+    shape.delete()
+    return 1
+
+
+def move_label_outside(shape, box):
+    import klayout.db as db
+    if shape.text.string != SUPPLIES[0]:
+        return 0
+    shape.text = db.Text(shape.text.string, db.Trans(box.p1 - db.Vector(1000, 1000)))
+    return 1
+
+
+def swap_label(shape, box):
+    other = {SUPPLIES[0]: SUPPLIES[1], SUPPLIES[1]: SUPPLIES[0]}
+    text = shape.text
+    text.string = other[text.string]
+    shape.text = text
+    return 1
 
 
 def main():
@@ -95,7 +135,7 @@ def main():
     # Spoil one view a case
     # Each case names the view, the spoiler and the words that a new FAIL line
     # must hold, since the base set may fail already.
-    lef, netlist, lvs = f"{design}.lef", f"{design}.v", f"{design}.lvs.v"
+    lef, netlist, lvs, gds = f"{design}.lef", f"{design}.v", f"{design}.lvs.v", f"{design}.gds"
     slow, fast = f"{design}_slow.lib", f"{design}_fast.lib"
     cases = [
         ("LEF pin missing", lef, lambda path: drop_lef_pin(read(path)), "pins of the netlist missing"),
@@ -109,7 +149,13 @@ def main():
         ("netlist port dropped", netlist, lambda path: drop_netlist_port(read(path)), "not in the netlist"),
         ("SPEF empty", f"{design}.spef", lambda path: "", "empty"),
         ("shift SDC missing", f"{design}.shift.sdc", None, "missing"),
-        ("GDS of another cell", f"{design}.gds", "gds", "top cells"),
+        ("GDS of another cell", gds, lambda source, target: write_small_gds(target, design + "_other"), "top cells"),
+        ("GDS without supply labels", gds,
+         lambda source, target: change_supply_labels(source, target, drop_label), "label on the"),
+        ("GDS supply label off its strap", gds,
+         lambda source, target: change_supply_labels(source, target, move_label_outside), "lies on no"),
+        ("GDS supply labels swapped", gds,
+         lambda source, target: change_supply_labels(source, target, swap_label), "not of"),
     ]
 
     code, base_fails, output = run(good)
@@ -124,8 +170,10 @@ def main():
                 if os.path.isfile(os.path.join(good, name)) and name != view:
                     os.symlink(os.path.join(good, name), os.path.join(folder, name))
             target = os.path.join(folder, view)
-            if spoil == "gds":
-                write_small_gds(target, design + "_other")
+            if view == gds:
+                if spoil(os.path.join(good, view), target) == 0:
+                    print(f"bad views: {title}: MISS, the spoiler left {view} unchanged")
+                    continue
             elif spoil is not None:
                 text = spoil(os.path.join(good, view))
                 if text == read(os.path.join(good, view)) and text:
