@@ -295,12 +295,28 @@ signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
 	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells check-spares
 
 # Metal-only ECO trial on a copy of the routed tile: one spare inverter pair
-# wired into a net with room on setup and hold, only the changed nets routed
-# again, and the sign-off command's frozen group against the final tile
+# wired into a net with room on setup and hold, the changed nets alone routed
+# with every other net held, and the sign-off command's frozen and routing
+# groups against the final tile
 .PHONY: spare-trial
 SPARE_TRIAL := $(TILE)/spare_trial
-spare-trial: $(TILE)/final/dvs_tile.odb flow/scripts/spare_eco_trial.tcl signoff/dvs_tile_spare_trial.toml
+spare-trial: $(TILE)/final/dvs_tile.odb flow/scripts/spare_eco_trial.tcl flow/scripts/spare_eco_route.py \
+  signoff/dvs_tile_spare_trial.toml
+	rm -rf $(SPARE_TRIAL)
 	mkdir -p $(SPARE_TRIAL)
-	INPUT=$< OUTPUT=$(SPARE_TRIAL)/dvs_tile.odb SPEF=$(TILE)/final/dvs_tile.spef CLUSTER=r1c2 \
-	  $(TILE_STAGE) CORNERS=slow $(OPENROAD) flow/scripts/spare_eco_trial.tcl 2>&1 | tee $(SPARE_TRIAL)/trial.log
-	signoff run signoff/dvs_tile_spare_trial.toml --only frozen --out build/signoff/spare_trial
+	INPUT=$< OUTPUT=$(SPARE_TRIAL)/patched.def NETS=$(SPARE_TRIAL)/changed_nets.txt \
+	  SPEF=$(TILE)/final/dvs_tile.spef CLUSTER=r1c2 SDC=constraints/dvs_tile.func.sdc CORNERS=slow \
+	  $(OPENROAD) flow/scripts/spare_eco_trial.tcl 2>&1 | tee $(SPARE_TRIAL)/trial.log
+	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) CLOCK_LAYERS=M4-M6 THREADS=$(THREADS) \
+	  openroad -python -no_init -no_splash -exit -threads $(THREADS) flow/scripts/spare_eco_route.py \
+	  $(SPARE_TRIAL)/patched.def $(SPARE_TRIAL)/changed_nets.txt $(SPARE_TRIAL)/routed.def \
+	  $(SPARE_TRIAL)/spliced.def $(SPARE_TRIAL)/dvs_tile.odb 2>&1 | tee $(SPARE_TRIAL)/route.log
+	signoff run signoff/dvs_tile_spare_trial.toml --only frozen,routing --out build/signoff/spare_trial
+
+# Draw the spare clusters of both final levels over their logic cells
+.PHONY: spare-map
+spare-map: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb tools/spare_map.tcl tools/spare_map.py
+	mkdir -p build/checks/spares
+	$(foreach level,dvs_tile dvs_top,INPUT=build/$(level)/final/$(level).odb OUTPUT=build/checks/spares/$(level).boxes \
+	  $(VIEW_OPENROAD) tools/spare_map.tcl | tail -n 1; \
+	  $(PYTHON_EXE) tools/spare_map.py build/checks/spares/$(level).boxes runs/img/$(level)_spares.png;)

@@ -1,6 +1,6 @@
 # Metal-only ECO trial on the routed tile: a spare inverter pair wired into
 # one net by flow/scripts/spare_eco_trial.tcl (make spare-trial). Not part of
-# the release; run with --only frozen.
+# the release; run with --only frozen,routing.
 include = "signoff/dvs_tile.limits.toml"
 name = "dvs_tile_spare_trial"
 design = "designs/dvs_tile.json"

@@ -5,10 +5,8 @@ source flow/scripts/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set cluster $::env(CLUSTER)
-set reports [file dirname $::env(OUTPUT)]
 
 # Find the cluster's inverter pair and low tie
 set first [$block findInst spare_${cluster}_inv2a]
@@ -19,10 +17,10 @@ if {$first eq "NULL" || $second eq "NULL" || $low eq "NULL"} {
 }
 lassign [$first getLocation] cluster_x cluster_y
 
-# Slack through a pin, worst of setup or hold by kind
+# Worst slack of the paths that end at a pin, setup or hold by kind
 proc pin_slack {pin kind} {
   set worst 1.0
-  foreach path_end [find_timing_paths -path_delay $kind -through $pin -group_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $kind -to $pin -group_path_count 1] {
     set worst [expr {min($worst, [$path_end slack])}]
   }
   return $worst
@@ -39,12 +37,12 @@ foreach inst [$block getInsts] {
   lappend candidates [list $distance $inst]
 }
 set chosen ""
-foreach item [lrange [lsort -integer -index 0 $candidates] 0 99] {
+foreach item [lrange [lsort -integer -index 0 $candidates] 0 299] {
   lassign $item distance inst
   set iterm [$inst findITerm D]
   set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/D]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set pin [get_pins -quiet [$inst getName]/D]
   if {[llength $pin] != 1} continue
   set setup [pin_slack $pin max]
   set hold [pin_slack $pin min]
@@ -66,7 +64,6 @@ $second setDoNotTouch 0
 $low setDoNotTouch 0
 
 # Insert the pair between the net and the flop
-global_route -start_incremental
 [$first findITerm A] disconnect
 [$second findITerm A] disconnect
 [$first findITerm A] connect $net
@@ -81,7 +78,7 @@ $first setDoNotTouch 1
 $second setDoNotTouch 1
 $low setDoNotTouch 1
 
-# Take the wires off the changed nets alone and route them again
+# Take the wires off the changed nets
 set changed [list $net $middle $output $low]
 foreach changed_net $changed {
   set wire [$changed_net getWire]
@@ -89,15 +86,13 @@ foreach changed_net $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/trial_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/trial_antennas.rpt
-global_connect
 
-write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-set fillers [lsort -unique [lmap inst [$block getInsts] {
-  expr {[string match FILLER* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
-}]]
-write_verilog -remove_cells $fillers [file rootname $::env(OUTPUT)].v
+# Write the patched layout and the nets to route
+# flow/scripts/spare_eco_route.py routes these nets alone from the DEF.
+write_def $::env(OUTPUT)
+set file [open $::env(NETS) w]
+foreach changed_net $changed {
+  puts $file [$changed_net getName]
+}
+close $file
 puts "trial: [llength $changed] nets changed: [join [lmap changed_net $changed {$changed_net getName}] {, }]"
