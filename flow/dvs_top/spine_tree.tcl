@@ -206,6 +206,25 @@ proc spine_tree_scan_branches {net spine_y} {
   return $branch_cells
 }
 
+# Branch buffer beside the driver for a net's loads outside the tiles
+# The net then holds only the tree's root and this buffer, and repair works on
+# the buffer's net. Left on the net beside the dont_touch root, the reset
+# net's other loads stopped repair_design (RSZ-3006), which cannot split a
+# net that drives a dont_touch repeater.
+proc spine_tree_other_branch {net} {
+  lassign [spine_tree_loads $net] columns others
+  if {[llength $others] == 0} {
+    return
+  }
+  set pins {}
+  foreach iterm $others {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [spine_tree_source $net] x y driver
+  set cell [spine_tree_repeater [$net getName] $pins $x $y BUFx4f_ASAP7_75t_L 0]
+  puts [format "spine tree: %d other loads of %s behind %s beside %s" [llength $pins] [$net getName] $cell $driver]
+}
+
 # Upsize repeaters whose load pins slew over the target at the slow corner
 proc spine_tree_size {target} {
   global spine_tree_cells
@@ -320,6 +339,8 @@ proc build_spine_trees {spine_y_um limit_um target_slew} {
     set branch_cells [dict create]
     if {$name eq "scan_en"} {
       set branch_cells [spine_tree_scan_branches $net $spine_y]
+    } else {
+      spine_tree_other_branch $net
     }
     spine_tree_build $net $spine_y $limit $branch_cells
     lappend names $name
