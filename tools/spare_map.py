@@ -7,11 +7,11 @@ import klayout.lay as lay
 
 boxes, output = sys.argv[1], sys.argv[2]
 
-# Draw logic cells and spares on two layers
+# Draw the core, macros, logic cells and spares on layers of their own
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("map")
-layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("core", "logic", "spare"), 1)}
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("core", "macro", "logic", "spare"), 1)}
 counts = {"logic": 0, "spare": 0}
 with open(boxes) as file:
     for line in file:
@@ -25,14 +25,15 @@ with open(boxes) as file:
 if counts["spare"] == 0:
     sys.exit("spare map: no spare cells in the box list")
 
-# Render gray logic and red spares on white
+# Render macro outlines, gray logic and red spares on white
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
-for kind, color, fill in (("core", 0x000000, False), ("logic", 0xb0b0b0, True), ("spare", 0xd01010, True)):
+for kind, color, fill in (("core", 0x000000, False), ("macro", 0x606060, False), ("logic", 0xb0b0b0, True),
+                          ("spare", 0xd01010, True)):
     props = lay.LayerPropertiesNode()
     props.source = f"{layers[kind] + 1}/0@1"
     props.source_layer_index = layers[kind]

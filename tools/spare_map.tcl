@@ -3,7 +3,7 @@
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 
-# Write each placed cell's box, spares and logic apart
+# Write each placed cell's box, spares, logic and macros apart
 set file [open $::env(OUTPUT) w]
 set core [$block getCoreArea]
 puts $file "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
   set box [$inst getBBox]
   set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "logic"}]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  }
   if {$kind eq "spare"} {
     incr spares
   }
