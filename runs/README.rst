@@ -97,4 +97,14 @@ flat, 11th, new machine     final        +17.3       0      +3.4 fast   \-      
 top, 11th, views fix        final        +20.5       0      +5.9 slow   \-         0           3,556       make-signoff
 flat, 11th, views fix       final        +17.3       0      +3.4 fast   \-         \-          \-          make-signoff
 top, eleventh, keep clocks  eco          \-          \-     \-          \-         32,968      \-          eleventh-pass
+tile, 1.1, spare cells      groute       -33.5       -1354  +3.2 fast   0          \-          \-          spare-cells
+tile, 1.1, spare cells      final        +13.6       0      +4.4 fast   \-         0           4,896       spare-cells
+top, 1.1, first piece       placement    \-          \-     \-          \-         \-          \-          make-signoff
+top, 1.1                    cts          +16.0       0      +9.1 fast   \-         \-          \-          make-signoff
+top, 1.1                    groute       -4.3        -5.7   +0.5 fast   0          \-          \-          make-signoff
+top, 1.1, routed            eco          +6.4        \-     -4.6 fast   \-         0           \-          make-signoff
+top, 1.1                    eco2         +19.1       0      +8.5 slow   \-         0           \-          make-signoff
+top, 1.1, sign-off          final        +22.9       0      +8.5 slow   \-         0           3,567       spare-cells
+flat, 1.1                   final        +13.6       0      +4.4 fast   \-         \-          \-          spare-cells
+tile, 1.1, spare ECO trial  droute       \-          \-     \-          \-         0           \-          spare-cells
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

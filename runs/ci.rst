@@ -182,3 +182,16 @@ working tree, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and
 PYTHON_EXE set, from about 01:10 UTC on 2026-12-23, with no other flow run
 on the machine. It passed in 578 s (``make -j3 test``; lock N/A in the
 clone).
+
+Release 1.1 flow
+----------------
+
+``.ci/run`` was run from a fresh clone of ``1166729`` (the spare cells in
+both levels' placement, ``make check-spares``, the supply labels of the
+hand-off GDS and the spine trees' branch buffers) outside the working tree,
+with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set,
+from 06:42 UTC on 2026-12-23, while two clean clones' ``make -j3 signoff``
+shared the cores. It passed in 743 s (``make -j3 test``; lock N/A in the
+clone), with the case scripts of ``tests/cases`` giving their expected
+verdicts and the floorplan check passing on the placed tile with its 408
+spares.

@@ -438,3 +438,77 @@ So the committed flow, with the hand-off views fix, gives the recorded
 figures of both levels from a clean clone, and the new arc rule passes
 inside ``make signoff``. The top is still not signed off: the wells item
 stays a ``tool:`` row.
+
+Release 1.1
+-----------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` was started at 05:02:38 UTC on
+2026-12-23 in a fresh clone of ``82a6b15`` (the spare cells, the project
+checks' handling of them, ``make check-spares`` and the supply labels of the
+hand-off GDS), under ``/usr/bin/time``, with an empty build folder of its own
+outside the working tree. It ran in three pieces in the same clone:
+
+1. From 05:02:38 for 1 h 12 min. The tile's stages ran to GDS and its
+   sign-off run ended **SIGNOFF PASS** (26 checks, setup +13.6 ps at SS,
+   hold +4.4 ps at FF). The top's placement stage stopped in
+   ``repair_design``: it could not insert a buffer before the loads of
+   ``reset_spine``, one of which is the dont_touch root of that net's spine
+   tree (ODB-1211, RSZ-3006). Commit ``1166729`` puts each tree net's loads
+   outside the tiles behind a buffer of their own beside the driver
+   (``flow/dvs_top/spine_tree.tcl``), and a scratch placement with the new
+   tile views then completed.
+2. From 06:28:39 for 1 h 22 min, after ``git pull`` had brought the clone to
+   ``1166729``. Make ran none of the tile's stages again, since none of
+   their inputs had changed, and ran the tile's sign-off run again with the
+   same verdict and figures. The top ran from placement to its second repair
+   stage, where make was stopped at 07:51 by a signal meant for another run
+   (exit 143). The openroad session of that stage went on and wrote its
+   database, log and judgement at 08:06 (setup +19.1 ps, hold +8.5 ps).
+3. From 08:24:15 for 29 min, make was started again in the same clone. It
+   took the second repair stage's database as up to date and ran the rest,
+   ending with exit status 0 at 08:52:53.
+
+A second fresh clone of ``1166729`` was started at 06:29 beside piece 2, at
+the lowest priority, and stopped at 07:51, after its tile's final stage, to
+free the cores. Its tile's final DEF and netlist are the same bytes as those
+of the build above, as are those of the working build from which the flow
+change was tried.
+
+The pieces took 3 h 3 min of wall clock in all, with up to 14.7 GB of
+memory. The verdicts and checks of the third piece, the run whose figures
+``runs/signoff.csv`` holds (commit ``6301566``):
+
+- ``signoff run signoff/dvs_tile.toml --record``: **SIGNOFF PASS**, 26
+  checks, setup +13.6 ps at SS, hold +4.4 ps at FF, 8.43 mW, IR 0.09%.
+- ``signoff run signoff/dvs_top.toml --record``: **SIGNOFF OPEN**, 27
+  checks passing, open only on lvs, whose wells item listed the same 1,040
+  n-well pieces as every earlier run (``runs/wells.rst``). Setup +22.9 ps at
+  SS, hold +8.5 ps at SS, +9.5 ps at TT and +8.7 ps at FF, port skew
+  29.0 ps (FF; 23.5 ps at SS), clock slew 50.2 ps at TT, 109.12 mW, IR
+  1.46%.
+- Project checks: floorplan pass at both levels, shares (SLVT 0.1% of the
+  tile, 94.3% of the block's flops behind global-enable gates), scan shift
+  36 of 36 chains with the SRAMs unchanged, reset pass, flat timing met in
+  every mode and corner (setup +13.6 ps, hold +8.5 ps at SS and +4.4 ps at
+  FF), view arcs pass, clock gating 91.1%, wells pass, ``make check-spares``
+  pass at both levels with its 14 spoiled copies failing.
+- ``make views``: both levels' checks pass, the top's GDS with its ``VDD``
+  and ``VSS`` labels on M9, and ``make report-handoff-arcs`` passes the 3 ps
+  rule at every corner, with derates of 0.908 early and 1.064 late.
+
+::
+
+    SIGNOFF PASS dvs_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    OPEN  lvs          6 of 7 items passed, 327 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 429.381,129.06 um, ...
+    SIGNOFF OPEN dvs_top (not signed off): 27 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FLAT TIMING PASS: met in every mode and corner
+    SPARES PASS
+    SPARES CASES PASS: 11 bad inputs failed the check
+
+The lock reads N/A in the clone, which has no locked files beside it;
+``signoff lock`` in the project's own checkout passed. The record check
+reads N/A in a run that writes the record. So the flow of ``1166729``
+builds release 1.1 from an empty build folder to its recorded figures, but
+in a clone that was changed and resumed on the way; an uninterrupted run of
+that commit from a clean clone is still to be made.

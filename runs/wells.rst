@@ -292,3 +292,11 @@ top's final DEF and database are the same bytes as the views-fix rebuild's):
 the same 1,040 pieces, the first at (429.381, 129.06) um, with the same
 hint, the six other lvs items passing, and the note that the tile is traced
 to its pins and not checked inside. This is the twentieth retry.
+
+Within the whole top run of release 1.1's ``make signoff``
+(``make-signoff.rst``, *Release 1.1*; signoff 1.6d), on a top that now
+carries 15 spare clusters and whose tiles carry 24 each, the item listed the
+same 1,040 pieces, the first at (429.381, 129.06) um, with the same hint and
+the six other lvs items passing. ``make check-wells`` passed in the same run
+(130 n-well pieces of the tile and 1,449 of the top, each reaching a tap; the
+GDS merge check's three parts passed). This is the twenty-first retry.

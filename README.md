@@ -8,45 +8,23 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, eleventh pass](runs/img/dvs_top_routed_eleventh.png)
+![Routed top, release 1.1](runs/img/dvs_top_routed_1_1.png)
 
-The tile is signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122
-GHz (setup +17.3 ps at SS, hold +3.4 ps at FF). The top is **not signed
-off**. Its latest build, the eleventh pass (commit `621b2cf`), ends its
-whole run SIGNOFF OPEN, the record among the passing checks (setup +20.5 ps
-at SS, hold +5.9 ps at SS and +10.1 ps at FF, port skew 30.9 ps against
-44.55, clock skew 140.3 ps, no slew pin, IR 1.48%), with only the n-well
-item of LVS open (`runs/eleventh-pass.rst`). That item is a fault of the
-sign-off command, which counts only the top database's taps and not those
-inside the tiles' layouts. The project's own `make check-wells` stands in
-for it, and `runs/wells.rst` shows what rules out a cause in the project.
-Flat timing of the whole hierarchy (`make check-flat`) passes on the
-eleventh pass in every mode and corner: setup +17.3 ps at SS (the tile's
-own worst path), hold +5.9 ps at SS (the top's own worst path, as in its
-sign-off run) and +3.4 ps at FF (the tile's own).
-
-Each tile's clock pin is driven from a buffer beside it
-(`runs/eighth-pass.rst`), the tile views are written at the clock transition
-that those buffers give at the tiles' pins (`runs/ninth-pass.rst`), and flat
-slack lies above the views' slack at every tile pin in every boundary group.
-The tenth pass holds the top to 5 ps of hold slack after routing: the stage
-that swaps threshold voltages on the routed database also slows to RVT the
-cells of every path under that target (`runs/tenth-pass.rst`). The eleventh
-pass's clock tree stage estimates clock wires as M6, where the router lays
-the tree's long wires, and balances the port registers against the mean of
-all the top's registers, as sign-off does; port skew falls from 39.4 to
-30.9 ps and clock skew from 181.5 to 140.3 ps, for 2.0 ps of setup and
-1.9 ps of hold at SS. A clean clone's `make -j3 signoff` of the eleventh
-pass repeated the recorded top byte for byte, the tile's DEF, netlist,
-views and GDS too: the tile SIGNOFF PASS and the top SIGNOFF OPEN on the
-wells row alone, both record checks 18 of 18, flat timing and every project
-check passing (`runs/make-signoff.rst`, *Eleventh pass*). On a replaced
-machine, with no earlier build left, another clean clone's run gave both
-levels' recorded figures again in 2 h 28 min (*Eleventh pass on a new
-machine*). A clean clone of commit `2d478a0`, which adds the hand-off views
-fix below, repeated both levels' final DEF and netlist and the top's
-database byte for byte, with the 3 ps rule on the top's arcs passing
-(*Eleventh pass with the views fix*).
+Release 1.1 is the current release. It adds clusters of spare cells to both
+levels, so that a functional fix after tape-out can be made in metal and vias
+alone (the specification, *Spare cells*; `runs/spare-cells.rst`). The tile is
+signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup
++13.6 ps at SS, hold +4.4 ps at FF). The top is **not signed off**. Its whole
+run ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps at SS,
+hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against 44.55, IR
+1.46%). That
+item is a fault of the sign-off command, which counts only the top database's
+taps and not those inside the tiles' layouts. The project's own `make
+check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
+cause in the project. Flat timing of the whole hierarchy (`make check-flat`)
+passes in every mode and corner: setup +13.6 ps at SS (the tile's own worst
+path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's
+own).
 
 Open items are listed in `signoff/pending`. The RTL is frozen (commit
 `e954271`, see the specification's *Tile outline*). Four changes after
@@ -56,7 +34,37 @@ outline*) and made that code readable to Icarus. Two at the top held the
 SRAMs' write enables off in scan shift and tied the operand line's unread
 index field (the design review, *Review of the second pass*).
 
-## Release 1.0
+## Releases
+
+### Release 1.1
+
+Release 1.1 is the flow of commit `1166729`: the spare cells in both
+levels, the project checks' handling of them, `make check-spares`, the
+supply labels of the hand-off GDS and the spine trees' branch buffers. Its
+figures come from a `make -j3 signoff SIGNOFF_ARGS=--record` in a clean
+clone, recorded in `runs/signoff.csv` by commit `6301566`. The run started
+from `82a6b15`, stopped once in the top's placement stage on a repair fault
+that `1166729` fixes, and was resumed twice in the same clone; the tile's
+stages ran once, from an empty build folder (`runs/make-signoff.rst`,
+*Release 1.1*). Its three pieces took 3 h 3 min of wall clock in all. The
+tile ends SIGNOFF PASS (26 checks) and the top SIGNOFF OPEN on the wells row
+alone (27 checks passing), with every project check passing, `make
+check-spares` among them, and `make views` with its checks. A second clean
+clone of `1166729`, stopped after its tile's final stage, gave the same
+final tile DEF and netlist byte for byte.
+
+@RELEASERUNS@
+
+Closed by 1.1: 24 spare clusters of 17 cells in the tile (408 cells, 1.12%
+of its standard cells, every logic cell within 19.0 um of each spare type)
+and 15 at the top (255 cells, 0.96%, within 36.3 um), placed and protected
+by the flow and held to their rules by `make check-spares`; a trial of a
+metal-only fix on the routed tile, which the sign-off command's `frozen`
+group passed with no cell added and 4 nets rerouted; and the supply labels
+of both levels' hand-off GDS (`runs/spare-cells.rst`). Open: the wells row,
+a `tool:` row of the pending list, with `make check-wells` standing in.
+
+### Release 1.0
 
 Release 1.0 is the fourth pass. Its figures come from the build of commit
 `ae8fdea`, recorded in commit `3e31076` (`runs/fourth-pass.rst`). The tile
@@ -87,8 +95,8 @@ port load in each arc, 5.6 to 15.9 ps above the block's paths on the
 eleventh pass. Written before any report, the eleventh pass's models lie
 within 1.7 ps of its paths and read hold up to 30.6 ps better under 0.95
 (`runs/view-arcs.rst`, *Why the top's arcs lay above its paths*).
-`doc/integration.rst` (*Known limits*) gives the derates that cover the
-eleventh pass's models written first, 0.913 early and 1.064 late.
+The derates that cover the eleventh pass's models written first are 0.913
+early and 1.064 late (`runs/view-arcs.rst`).
 
 ## Targets and results
 
@@ -96,22 +104,23 @@ Figures name the run that made them; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock period, tile | 891 ps | setup +17.3 ps at SS, hold +3.4 ps at FF, extracted | tile sign-off run, SIGNOFF PASS (`runs/second-pass.rst`) |
-| Clock period, top | 891 ps | setup +20.5 ps at SS, hold +5.9 ps at SS (+8.4 at TT, +10.1 at FF), every mode and corner; port skew 30.9 ps (limit 44.55) | top sign-off run of the eleventh pass and its clean rebuild, SIGNOFF OPEN (`runs/eleventh-pass.rst`, `runs/make-signoff.rst`) |
-| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +17.3 ps at SS (the tile's own worst path), hold +5.9 ps at SS (the top's own) and +3.4 ps at FF (the tile's own); clock at the top's registers 569.4 to 721.6 ps at SS (152.3 ps) | `make check-flat` on the eleventh pass and its clean rebuild, port budgets from the top's own register (`runs/tenth-pass.rst`, *Trial of both fixes*; `runs/eleventh-pass.rst`) |
-| Latency | at most 56 cycles | 49 cycles | testbench workload run |
-| Throughput | 1.0 crossings a window | 1.0 | testbench workload run |
-| Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis (`runs/second-pass.rst`) |
-| Top's own logic | about 16,000 cells | 19,492 cells | top synthesis (`runs/fourth-pass.rst`) |
-| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 66.6% utilization after routing, the sign-off run's figure (4,859 um2 of cells in a 7,337.2 um2 core) | tile sign-off run |
-| Channels between tiles | at most 10 um | 7.83 um | placed top, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.1% of the tile's cells, 0.4% of the top's after the swap stage | `make check-shares`; the top's cell counts after the swap stage of the ninth and tenth passes (`runs/ninth-pass.rst`, `runs/tenth-pass.rst`) |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists; 70.6% of flop cycles gated off (activity) | `make check-gating`, `make check-shares` on the fourth to sixth and the eighth to eleventh pass (`runs/fourth-pass.rst`, `runs/ninth-pass.rst`, `runs/make-signoff.rst`; the measure in `runs/clock-gating.rst`, whose figures are an earlier netlist's) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.44 mW, top 1.48% at 109.05 mW | tile sign-off run, top sign-off run of the eleventh pass (`runs/eleventh-pass.rst`) |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on the eleventh pass |
-| Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on the fourth to sixth and the eighth to eleventh pass (`runs/wells.rst`, `runs/make-signoff.rst`) |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs; survivors in the design review |
+| Clock period, tile | 891 ps | setup +13.6 ps at SS, hold +4.4 ps at FF, extracted | tile sign-off run of 1.1, SIGNOFF PASS |
+| Clock period, top | 891 ps | setup +22.9 ps at SS, hold +8.5 ps at SS (+9.5 at TT, +8.7 at FF), every mode and corner; port skew 29.0 ps (limit 44.55) | top sign-off run of 1.1, SIGNOFF OPEN on the wells row alone |
+| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's own); clock at the top's registers 539.4 to 711.4 ps at SS (172.0 ps) | `make check-flat` on 1.1, port budgets from the top's own register |
+| Latency | at most 56 cycles | 49 cycles | testbench workload run in the top sign-off run of 1.1 |
+| Throughput | 1.0 crossings a window | 1.0 | testbench workload run in the top sign-off run of 1.1 |
+| Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis of 1.1 |
+| Top's own logic | about 16,000 cells | 19,492 cells | top synthesis of 1.1 |
+| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 67.1% utilization after routing, the sign-off run's figure (4,895.8 um2 of cells in a 7,337.2 um2 core) | tile sign-off run of 1.1 |
+| Channels between tiles | at most 10 um | 7.83 um | placed top of 1.1, `make check-floorplan` |
+| SLVT share | at most 28% of cells | 0.1% of the tile's placed cells (46 of 33,595), 0.3% of the top's final cells | `make check-shares`; the top's final stage of 1.1 |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists | `make check-gating`, `make check-shares` on 1.1 (the measure in `runs/clock-gating.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.43 mW, top 1.46% at 109.12 mW | tile and top sign-off runs of 1.1 |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on 1.1 |
+| Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` on 1.1 |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on 1.1 (`runs/wells.rst`) |
+| Spare cells | about 1% of each level's cells; every logic cell within 20 um (tile) and 40 um (top) of each spare type | tile 408 (1.12%), farthest 19.0 um; top 255 (0.96%), farthest 36.3 um; inputs tied, outputs open, none on a clock or chain, none moved since placement | `make check-spares` on 1.1 (`runs/spare-cells.rst`) |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 30 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs of 1.1; survivors in the design review |
 
 ## Using the repository
 
@@ -140,12 +149,15 @@ under it is generated.
 | `make check-view-arcs` | the tile views' clock-to-output arcs, read at the load plus the pin's capacitance as timing reads them, under the top's derates against the tile's own earliest and latest paths, at every corner (fails on the release build), and the clock transition the views are written at against the mean at the tiles' clock pins in the top's final layout, within 5 ps (failed on the eighth pass, passes on the ninth to eleventh; `runs/view-arcs.rst`) |
 | `make check-gating` | the share of flops whose clock sees no edge while the global enable is low on the sustained workload (the clock-gating target), and the flop cycles gated off |
 | `make check-wells` | every n-well piece of both final layouts reaches a tap, through the tiles' own layouts at the top; the tile cell inside the top's GDS matches the tile's own layout and every row is filled |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models, which fails when an arc lies more than 3 ps from the top's own latest path without derates |
-| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs, the one with the hand-off views fix the last, are recorded in `runs/make-signoff.rst` |
+| `make check-spares` | the spare cells of both final layouts: inventory, the distance from every logic cell to the nearest spare of each type (20 um in the tile, 40 um at the top), inputs on their cluster's tie, outputs open, none on a clock or scan chain, none moved or resized since placement; then the same check on eleven spoiled copies of the tile and three of the top, each of which must fail |
+| `make spare-trial` | a trial of a metal-only fix on a copy of the routed tile: a spare inverter pair wired into one net, only the changed nets routed, judged by the sign-off command's `frozen` and `routing` groups (`runs/spare-cells.rst`) |
+| `make spare-map` | pictures of each level's spare clusters over its logic cells, in `runs/img` |
+| `make views` | the hand-off views of both levels (GDS with `VDD` and `VSS` labelled, LEF, Liberty a corner, netlists, SPEF, SDC a mode) in `build/*/handoff`, their check, and `make report-handoff-arcs`, the cell derates a parent needs on the top's Liberty models, which fails when an arc lies more than 3 ps from the top's own latest path without derates |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks, `make check-spares` among them, and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
-clone with an empty HOME its recent runs took 515 to 677 s, and 989 s while a
-top build shared the cores (`runs/ci.rst`).
+clone with an empty HOME its recent runs took 515 to 677 s, and 743 to 989 s
+while flow runs shared the cores (`runs/ci.rst`).
 
 ## Contents
 
