@@ -60,3 +60,41 @@ The top's lines::
 Every other check of the top passed, its figures among them (setup +20.5 ps
 at SS, hold +5.9 ps, 109.05 mW, 304,869 um of wire). The top is still not
 signed off, for the same reason as on the fourth pass.
+
+Release 1.1
+-----------
+
+``signoff run --release`` was run on 2026-12-23, from 08:56 UTC, on release
+1.1's build (``make-signoff.rst``, *Release 1.1*), whose figures
+``runs/signoff.csv`` records (commit ``6301566``), both levels side by side,
+each into a folder of its own (``build/signoff/release_tile`` and
+``build/signoff/release_top``), from the project's own checkout, so the lock
+check ran.
+
+=========  ==========================================  ===================================
+Level      Verdict                                     Open or failed
+=========  ==========================================  ===================================
+dvs_tile   SIGNOFF PASS, 28 checks (lock and record    none
+           included, 18 of 18 figures as recorded),
+           9 min
+dvs_top    SIGNOFF FAIL, 29 checks pass (lock,         lvs: the wells item, the same
+           record and levels included, 18 of 18        1,040 pieces, which the pending
+           figures as recorded), 12 min                list holds as a ``tool:`` row
+                                                       and a release run does not
+                                                       accept as open
+=========  ==========================================  ===================================
+
+The top's lines::
+
+    FAIL  lvs          6 of 7 items passed, 421 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 429.381,129.06 um, ...
+    PASS  drc          3 of 3 items passed, 869 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dvs_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check of the top passed, the levels check among them, which
+found the tile's whole run passed on the same GDS and RTL. The top is
+therefore not signed off, for the same reason as in release 1.0: the
+sign-off command's wells item counts only the top database's taps, and the
+project's own ``make check-wells`` stands in for it (``runs/wells.rst``).

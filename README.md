@@ -17,9 +17,8 @@ signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup
 +13.6 ps at SS, hold +4.4 ps at FF). The top is **not signed off**. Its whole
 run ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps at SS,
 hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against 44.55, IR
-1.46%). That
-item is a fault of the sign-off command, which counts only the top database's
-taps and not those inside the tiles' layouts. The project's own `make
+1.46%). That item is a fault of the sign-off command, which counts only the
+top database's taps and not those inside the tiles' layouts. The project's own `make
 check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
 cause in the project. Flat timing of the whole hierarchy (`make check-flat`)
 passes in every mode and corner: setup +13.6 ps at SS (the tile's own worst
@@ -43,17 +42,21 @@ levels, the project checks' handling of them, `make check-spares`, the
 supply labels of the hand-off GDS and the spine trees' branch buffers. Its
 figures come from a `make -j3 signoff SIGNOFF_ARGS=--record` in a clean
 clone, recorded in `runs/signoff.csv` by commit `6301566`. The run started
-from `82a6b15`, stopped once in the top's placement stage on a repair fault
-that `1166729` fixes, and was resumed twice in the same clone; the tile's
-stages ran once, from an empty build folder (`runs/make-signoff.rst`,
-*Release 1.1*). Its three pieces took 3 h 3 min of wall clock in all. The
+from `82a6b15` and stopped in the top's placement stage on a repair fault
+that `1166729` fixes. It was then resumed twice in the same clone, once
+after that fix and once after a stray signal had stopped make, and its
+three pieces took 3 h 3 min of wall clock in all. The tile's stages ran
+once, from an empty build folder (`runs/make-signoff.rst`, *Release 1.1*). The
 tile ends SIGNOFF PASS (26 checks) and the top SIGNOFF OPEN on the wells row
 alone (27 checks passing), with every project check passing, `make
 check-spares` among them, and `make views` with its checks. A second clean
 clone of `1166729`, stopped after its tile's final stage, gave the same
 final tile DEF and netlist byte for byte.
 
-@RELEASERUNS@
+`signoff run --release` on this build ends SIGNOFF PASS at the tile (28
+checks, the lock and the record among them) and SIGNOFF FAIL at the top on
+the wells item alone, with 29 checks passing, its record among them
+(`runs/release.rst`, *Release 1.1*).
 
 Closed by 1.1: 24 spare clusters of 17 cells in the tile (408 cells, 1.12%
 of its standard cells, every logic cell within 19.0 um of each spare type)
@@ -62,7 +65,9 @@ by the flow and held to their rules by `make check-spares`; a trial of a
 metal-only fix on the routed tile, which the sign-off command's `frozen`
 group passed with no cell added and 4 nets rerouted; and the supply labels
 of both levels' hand-off GDS (`runs/spare-cells.rst`). Open: the wells row,
-a `tool:` row of the pending list, with `make check-wells` standing in.
+a `tool:` row of the pending list, with `make check-wells` standing in, and
+an uninterrupted `make signoff` of `1166729` from a clean clone, since the
+one above was resumed.
 
 ### Release 1.0
 
