@@ -133,7 +133,7 @@ check-floorplan: $(TILE)/place/dvs_tile.odb $(TOP)/place/dvs_top.odb
 	LEVEL=dvs_top INPUT=$(TOP)/place/dvs_top.odb SIGNAL_TOP=M7 \
 	  $(OPENROAD) tools/check_floorplan.tcl
 
-# SLVT and clock-gating shares, the tiles' flops counted eight times at the top
+# Clock-gating share of the placed levels, the tiles' flops counted eight times at the top
 check-shares: $(TILE)/place/dvs_tile.odb $(TOP)/place/dvs_top.odb
 	INPUT=$(TILE)/place/dvs_tile.odb ENABLE_PORT=pipe_en \
 	  $(OPENROAD) tools/check_shares.tcl | tee build/tile_shares.txt
@@ -141,6 +141,20 @@ check-shares: $(TILE)/place/dvs_tile.odb $(TOP)/place/dvs_top.odb
 	  INPUT=$(TOP)/place/dvs_top.odb ENABLE_REGISTER="enable_*" \
 	  ADD_GATED=$$(( $${tile% *} * 8 )) ADD_FLOPS=$$(( $${tile#* } * 8 )) \
 	  $(OPENROAD) tools/check_shares.tcl
+
+# SLVT share of the final levels, the tiles' cells counted eight times at the top,
+# then the check on its own bad inputs
+.PHONY: check-slvt
+check-slvt: $(TILE)/final/dvs_tile.odb $(TOP)/final/dvs_top.odb
+	mkdir -p build/checks/slvt
+	INPUT=$(TILE)/final/dvs_tile.odb openroad -no_init -no_splash -exit -threads 2 tools/check_slvt.tcl \
+	  | tee build/checks/slvt/dvs_tile.txt
+	tile=$$(sed -nE 's/^SLVT in this level: ([0-9]+) of ([0-9]+) cells.*/\1 \2/p' build/checks/slvt/dvs_tile.txt); \
+	  test -n "$$tile" || { echo "SLVT FAIL: no tile count in build/checks/slvt/dvs_tile.txt"; exit 1; }; \
+	  INPUT=$(TOP)/final/dvs_top.odb ADD_SLVT=$$(( $${tile% *} * 8 )) ADD_CELLS=$$(( $${tile#* } * 8 )) \
+	  openroad -no_init -no_splash -exit -threads 2 tools/check_slvt.tcl | tee build/checks/slvt/dvs_top.txt
+	INPUT=$(TILE)/final/dvs_tile.odb OUT=build/checks/slvt_cases \
+	  openroad -no_init -no_splash -exit -threads 2 tests/cases/slvt_bad_inputs.tcl | tee build/checks/slvt/cases.txt
 
 # Continuous integration: function at both levels, the tile through placement,
 # the top's synthesis, early sign-off of both levels and the floorplan check.
@@ -292,7 +306,7 @@ signoff-top: signoff-tile $(TOP)/final/dvs_top.gds top-views
 	signoff run signoff/dvs_top.toml $(SIGNOFF_ARGS)
 
 signoff-checks: $(TILE)/final/dvs_tile.gds $(TOP)/final/dvs_top.gds
-	$(MAKE) -k check-floorplan check-shares check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells check-spares
+	$(MAKE) -k check-floorplan check-shares check-slvt check-scan check-reset check-flat check-boundary check-view-arcs check-gating check-wells check-spares
 
 # Metal-only ECO trial on a copy of the routed tile: one spare inverter pair
 # wired into a net with room on setup and hold, the changed nets alone routed

@@ -1,4 +1,4 @@
-# SLVT share and clock-gating share of a level
+# Clock-gating share of a level
 
 # Usage: INPUT=level.odb ENABLE_PORT=pipe_en openroad -exit tools/check_shares.tcl
 # At the top, ADD_FLOPS and ADD_GATED give the tiles' flops and gated flops,
@@ -8,45 +8,11 @@
 # At the top the enable starts at the sequencer's spine register, so give
 # ENABLE_REGISTER (an instance name pattern) there instead.
 # Spare flops (named spare_* and clocked by a tie cell) are never clocked and
-# are no part of the function, so the gated share leaves them out. The SLVT
-# share counts them as cells.
+# are no part of the function, so the gated share leaves them out.
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 set failures 0
-
-# Cells that are logic, not fill, taps or macros
-proc counted {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return 0
-  }
-  set name [$master getName]
-  return [expr {![string match TAPCELL* $name] && ![string match FILLER* $name] && ![string match DECAP* $name]}]
-}
-
-# SLVT share
-set cells 0
-set slvt 0
-set spare_cells 0
-foreach inst [$block getInsts] {
-  if {![counted $inst]} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_cells
-  }
-}
-set slvt_share [expr {100.0 * $slvt / $cells}]
-puts [format "SLVT %d of %d cells, %.1f%% (limit 28%%)" $slvt $cells $slvt_share]
-puts "spare cells counted among the cells of the SLVT share: $spare_cells"
-if {$slvt_share > 28.0} {
-  incr failures
-}
 
 # Registers loaded from the enable port, or named as the enable register
 proc driver_inst {net} {

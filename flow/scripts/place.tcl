@@ -54,8 +54,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup, then the slew that it leaves, and legalize again
-# LVT maps the logic, so SLVT cells come in only here, on the paths that need
-# them. Their share is reported below against the 28% cap.
+# LVT maps the logic, so SLVT cells come in only through repair, here and in
+# the repair stages on the routed database. make check-slvt holds the final
+# share to the 28% cap.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_design

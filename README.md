@@ -145,7 +145,8 @@ under it is generated.
 | `make top-views` | the tile's LEF and one Liberty view a corner from the routed tile; each view's setup and hold are tabulated against the input transition, five sessions a corner, with the tile's derates added |
 | `make top-place` | the same as `tile-place` for the top level, with the tile as a macro |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
-| `make check-shares` | SLVT share and the share of flops behind global-enable clock gates |
+| `make check-shares` | the share of flops behind global-enable clock gates in both placed levels, the tiles' flops counted eight times at the top |
+| `make check-slvt` | the SLVT share of each final level and of the whole block, the tiles' cells counted eight times at the top, against the 28% cap; then the same check on six cases, a tile copy one cell over the cap, one exactly at it, and four bad inputs, each with its expected verdict |
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the same for the top, with the tiles and SRAMs as macros; at the top the repair on the routed database runs twice, then swaps the cells of near-critical paths to SLVT, and those of paths under 5 ps of hold slack to RVT, without routing |
 | `make check-scan` | scan shift through every chain of both final netlists, with the SRAMs read back after the shift, and the SRAM wrappers' RTL through a shift (Icarus) |
 | `make check-reset` | four-state simulation of the RTL through reset (Icarus) |
