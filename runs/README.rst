@@ -107,4 +107,7 @@ top, 1.1                    eco2         +19.1       0      +8.5 slow   \-      
 top, 1.1, sign-off          final        +22.9       0      +8.5 slow   \-         0           3,567       spare-cells
 flat, 1.1                   final        +13.6       0      +4.4 fast   \-         \-          \-          spare-cells
 tile, 1.1, spare ECO trial  droute       \-          \-     \-          \-         0           \-          spare-cells
+tile, 1.2, clean run        final        +13.6       0      +4.4 fast   \-         0           4,896       make-signoff
+top, 1.2, clean run         final        +22.9       0      +8.5 slow   \-         0           3,567       make-signoff
+flat, 1.2, clean run        final        +13.6       0      +4.4 fast   \-         \-          \-          make-signoff
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

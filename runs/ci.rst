@@ -195,3 +195,15 @@ shared the cores. It passed in 743 s (``make -j3 test``; lock N/A in the
 clone), with the case scripts of ``tests/cases`` giving their expected
 verdicts and the floorplan check passing on the placed tile with its 408
 spares.
+
+Release 1.2 flow
+----------------
+
+``.ci/run`` was run from a fresh clone of ``0a17819`` (``make check-slvt``
+added to ``make signoff``) outside the working tree, with an empty HOME and
+only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from 18:40 UTC on
+2026-12-23, on a new machine, while the final checks of two ``make -j3
+signoff`` builds shared the cores. It passed in 1,190 s (``make -j3 test``;
+lock N/A in the clone), with the case scripts of ``tests/cases`` giving
+their expected verdicts. ``make check-slvt`` is not part of the test
+command, since it needs the final databases.

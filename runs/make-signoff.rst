@@ -512,3 +512,66 @@ reads N/A in a run that writes the record. So the flow of ``1166729``
 builds release 1.1 from an empty build folder to its recorded figures, but
 in a clone that was changed and resumed on the way; an uninterrupted run of
 that commit from a clean clone is still to be made.
+
+Release 1.2
+-----------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` was started at 15:33:25 UTC on
+2026-12-23 in a fresh clone of ``0a17819`` (``make check-slvt`` added to the
+project checks; the flow's stages are those of release 1.1), with an empty
+build folder of its own outside the working tree, on a new machine. It ran
+in one piece and ended with exit status 0 at 19:10:50, after 3 h 37 min. It
+shared the cores with a second build for most of that time, so its stage
+times are longer than on an idle machine. The total memory in use on the
+machine, sampled every 30 s, peaked at 41.2 GB with both builds and a CI run
+together; this run was not under ``/usr/bin/time``.
+
+The second build was ``make -j3 signoff`` without ``--record``, from
+15:24 to 19:00 UTC, in a fresh checkout of ``1b879f7`` (release 1.1's
+records commit) with an empty build folder, so its sign-off runs also
+checked the lock and the record. Its tile ended **SIGNOFF PASS** with 28
+checks and its top **SIGNOFF OPEN** with 29 passing, on the wells row alone,
+both record checks finding 18 of 18 figures as recorded. The two builds'
+final DEFs and netlists are the same bytes at both levels.
+
+- ``signoff run signoff/dvs_tile.toml --record``: **SIGNOFF PASS**, 26
+  checks, setup +13.6 ps at SS, hold +4.4 ps at FF, 8.43 mW.
+- ``signoff run signoff/dvs_top.toml --record``: **SIGNOFF OPEN**, 27
+  checks passing, open only on lvs, whose wells item listed the same 1,040
+  n-well pieces as every earlier run (``runs/wells.rst``). Setup +22.9 ps,
+  hold +8.5 ps, 109.12 mW. The record that the two runs wrote is release
+  1.1's ``runs/signoff.csv`` byte for byte.
+- ``make check-slvt``: the tile's final database has 163 SLVT cells of
+  36,280 (0.449%), the top's own 111 of 26,464 (0.419%), and the whole
+  block, with the tile counted eight times, 1,415 of 316,704 (0.447%),
+  against the 28% cap. Fill, decap and tap cells are left out of the count
+  (88,784 in the tile, 393 of its fillers in the SLVT flavour, and 309,018
+  at the top), and spare cells count as cells. The six cases gave their
+  expected verdicts: a copy of the final tile with 10,159 of 36,280 cells
+  in SLVT (one over 28%) failed, one with 10,158 passed, and the tiles'
+  counts pushing the block over the cap, a count written as ``36,000``, a
+  count given alone and a missing database each failed.
+- The other project checks: floorplan pass at both levels, gated share
+  95.7% of the tile's placed flops and 94.3% of the block's, scan shift 36
+  of 36 chains with the SRAMs unchanged, reset pass, flat timing met in
+  every mode and corner (setup +13.6 ps, hold +8.5 ps at SS and +4.4 ps at
+  FF), view arcs pass, clock gating 91.1%, wells pass, ``make check-spares``
+  pass at both levels with its 14 spoiled copies failing.
+- ``make views``: both levels' checks pass, and ``make report-handoff-arcs``
+  gives derates of 0.908 early and 1.064 late.
+
+::
+
+    SIGNOFF PASS dvs_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    OPEN  lvs          6 of 7 items passed, 547 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 429.381,129.06 um, ...
+    SIGNOFF OPEN dvs_top (not signed off): 27 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SLVT in this level: 163 of 36280 cells, 0.449% (limit 28%)
+    SLVT with the tiles: 1415 of 316704 cells, 0.447% (limit 28%)
+    SLVT CASES PASS: 6 cases gave their expected verdicts
+    FLAT TIMING PASS: met in every mode and corner
+
+This is the first uninterrupted ``make signoff`` from a clean clone of the
+flow that release 1.1 introduced. The final stage's own cell mix (SLVT 0.4%
+of the tile's cells, 0.3% of the top's) counts fill cells too, and is not
+the measure that the check fails on.

@@ -98,3 +98,38 @@ found the tile's whole run passed on the same GDS and RTL. The top is
 therefore not signed off, for the same reason as in release 1.0: the
 sign-off command's wells item counts only the top database's taps, and the
 project's own ``make check-wells`` stands in for it (``runs/wells.rst``).
+
+Release 1.2
+-----------
+
+``signoff run --release`` was run on 2026-12-23, from 19:12 UTC, on release
+1.2's build (``make-signoff.rst``, *Release 1.2*), whose figures
+``runs/signoff.csv`` records, both levels side by side, each into a folder
+of its own (``build/signoff/release_tile`` and ``build/signoff/release_top``),
+from the project's own checkout at ``0a17819``, so the lock check ran.
+
+=========  ==========================================  ===================================
+Level      Verdict                                     Open or failed
+=========  ==========================================  ===================================
+dvs_tile   SIGNOFF PASS, 28 checks (lock and record    none
+           included, 18 of 18 figures as recorded),
+           14 min
+dvs_top    SIGNOFF FAIL, 29 checks pass (lock,         lvs: the wells item, the same
+           record and levels included, 18 of 18        1,040 pieces, which the pending
+           figures as recorded), 18 min                list holds as a ``tool:`` row
+                                                       and a release run does not
+                                                       accept as open
+=========  ==========================================  ===================================
+
+The top's lines::
+
+    FAIL  lvs          6 of 7 items passed, 522 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 429.381,129.06 um, ...
+    PASS  drc          3 of 3 items passed, 1087 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dvs_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+The top is therefore not signed off, for the same reason as in releases 1.0
+and 1.1 (``runs/wells.rst``). The SLVT share is not a check of the sign-off
+command, and ``make check-slvt`` measured it in the same build.

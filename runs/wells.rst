@@ -300,3 +300,13 @@ same 1,040 pieces, the first at (429.381, 129.06) um, with the same hint and
 the six other lvs items passing. ``make check-wells`` passed in the same run
 (130 n-well pieces of the tile and 1,449 of the top, each reaching a tap; the
 GDS merge check's three parts passed). This is the twenty-first retry.
+
+On 2026-12-23, on a new machine, within the whole top runs of two
+``make signoff`` builds of release 1.1's flow (``make-signoff.rst``,
+*Release 1.2*; signoff 1.6d), a fresh checkout of ``1b879f7`` (lvs 473 s)
+and a clean clone of ``0a17819`` (lvs 547 s), the item listed the same
+1,040 pieces, the first at (429.381, 129.06) um, with the same hint and the
+six other lvs items passing. ``make check-wells`` passed in both runs.
+``signoff run --release`` on the clean clone's build (``release.rst``,
+*Release 1.2*; lvs 522 s) listed the same pieces again. These are the
+twenty-second to twenty-fourth retries.

@@ -8,22 +8,24 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, release 1.1](runs/img/dvs_top_routed_1_1.png)
+![Routed top, releases 1.1 and 1.2](runs/img/dvs_top_routed_1_1.png)
 
-Release 1.1 is the current release. It adds clusters of spare cells to both
-levels, so that a functional fix after tape-out can be made in metal and vias
-alone (the specification, *Spare cells*; `runs/spare-cells.rst`). The tile is
-signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup
-+13.6 ps at SS, hold +4.4 ps at FF). The top is **not signed off**. Its whole
-run ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps at SS,
-hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against 44.55, IR
-1.46%). That item is a fault of the sign-off command, which counts only the
-top database's taps and not those inside the tiles' layouts. The project's own `make
-check-wells` stands in for it, and `runs/wells.rst` shows what rules out a
-cause in the project. Flat timing of the whole hierarchy (`make check-flat`)
-passes in every mode and corner: setup +13.6 ps at SS (the tile's own worst
-path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's
-own).
+Release 1.2 is the current release. It holds the SLVT share of both final
+layouts, and of the whole block, to the specification's 28% cap (`make
+check-slvt`). It builds its layouts with the flow of release 1.1, spare
+cells included (the specification, *Spare cells*; `runs/spare-cells.rst`),
+to the same recorded figures. The tile
+is signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup
++13.6 ps at SS, hold +4.4 ps at FF). The top is **not signed off**. Its
+whole run ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps
+at SS, hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against
+44.55, IR 1.46%). That item is a fault of the sign-off command, which counts
+only the top database's taps and not those inside the tiles' layouts. The
+project's own `make check-wells` stands in for it, and `runs/wells.rst`
+shows what rules out a cause in the project. Flat timing of the whole
+hierarchy (`make check-flat`) passes in every mode and corner: setup
++13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's
+own) and +4.4 ps at FF (the tile's own).
 
 Open items are listed in `signoff/pending`. The RTL is frozen (commit
 `e954271`, see the specification's *Tile outline*). Four changes after
@@ -34,6 +36,37 @@ SRAMs' write enables off in scan shift and tied the operand line's unread
 index field (the design review, *Review of the second pass*).
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is commit `0a17819`. It adds `make check-slvt` to `make
+signoff`, which measures the SLVT share on the final database of each level
+and of the whole block and fails above 28%. `make check-shares` keeps the
+clock-gating share on the placed levels. The flow's stages are those of
+release 1.1. Its figures come from a `make -j3 signoff
+SIGNOFF_ARGS=--record` in a clean clone of `0a17819`, which ran in one piece
+from an empty build folder in 3 h 37 min (`runs/make-signoff.rst`, *Release
+1.2*). The tile ends SIGNOFF PASS (26 checks) and the top SIGNOFF OPEN on the
+wells row alone (27 checks passing), with every project check passing, and
+`make views` with its checks. The record that run wrote is release 1.1's
+`runs/signoff.csv` byte for byte. A fresh checkout of `1b879f7` (release
+1.1's records), built beside it with an empty build folder, gave the same
+final DEFs and netlists at both levels, and its sign-off runs, which checked
+the lock and the record, ended SIGNOFF PASS (28 checks) and SIGNOFF OPEN on
+the wells row (29 passing). The final stage's picture of the routed top is
+the same bytes as release 1.1's, shown above.
+
+`signoff run --release` on this build, from the project's checkout at
+`0a17819`, ends SIGNOFF PASS at the tile (28 checks, the lock and the record
+among them) and SIGNOFF FAIL at the top on the wells item alone, with 29
+checks passing, its record among them (`runs/release.rst`, *Release 1.2*).
+
+Closed by 1.2: the SLVT share is measured on the layouts that are handed
+off (tile 0.45%, top's own 0.42%, whole block 0.45%), and `make check-slvt`
+failed on a tile copy one cell over the cap and passed one exactly at it.
+Also closed: the uninterrupted `make signoff` from a clean clone that 1.1
+lacked. Open: the wells row, a `tool:` row of the pending list, with `make
+check-wells` standing in.
 
 ### Release 1.1
 
@@ -109,23 +142,23 @@ Figures name the run that made them; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock period, tile | 891 ps | setup +13.6 ps at SS, hold +4.4 ps at FF, extracted | tile sign-off run of 1.1, SIGNOFF PASS |
-| Clock period, top | 891 ps | setup +22.9 ps at SS, hold +8.5 ps at SS (+9.5 at TT, +8.7 at FF), every mode and corner; port skew 29.0 ps (limit 44.55) | top sign-off run of 1.1, SIGNOFF OPEN on the wells row alone |
-| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's own); clock at the top's registers 539.4 to 711.4 ps at SS (172.0 ps) | `make check-flat` on 1.1, port budgets from the top's own register |
-| Latency | at most 56 cycles | 49 cycles | testbench workload run in the top sign-off run of 1.1 |
-| Throughput | 1.0 crossings a window | 1.0 | testbench workload run in the top sign-off run of 1.1 |
-| Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis of 1.1 |
-| Top's own logic | about 16,000 cells | 19,492 cells | top synthesis of 1.1 |
-| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 67.1% utilization after routing, the sign-off run's figure (4,895.8 um2 of cells in a 7,337.2 um2 core) | tile sign-off run of 1.1 |
-| Channels between tiles | at most 10 um | 7.83 um | placed top of 1.1, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.1% of the tile's placed cells (46 of 33,595), 0.3% of the top's final cells | `make check-shares`; the top's final stage of 1.1 |
-| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists | `make check-gating`, `make check-shares` on 1.1 (the measure in `runs/clock-gating.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.43 mW, top 1.46% at 109.12 mW | tile and top sign-off runs of 1.1 |
-| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on 1.1 |
-| Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` on 1.1 |
-| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on 1.1 (`runs/wells.rst`) |
-| Spare cells | about 1% of each level's cells; every logic cell within 20 um (tile) and 40 um (top) of each spare type | tile 408 (1.12%), farthest 19.0 um; top 255 (0.96%), farthest 36.3 um; inputs tied, outputs open, none on a clock or chain, none moved since placement | `make check-spares` on 1.1 (`runs/spare-cells.rst`) |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 30 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs of 1.1; survivors in the design review |
+| Clock period, tile | 891 ps | setup +13.6 ps at SS, hold +4.4 ps at FF, extracted | tile sign-off run of 1.2, SIGNOFF PASS |
+| Clock period, top | 891 ps | setup +22.9 ps at SS, hold +8.5 ps at SS (+9.5 at TT, +8.7 at FF), every mode and corner; port skew 29.0 ps (limit 44.55) | top sign-off run of 1.2, SIGNOFF OPEN on the wells row alone |
+| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's own); clock at the top's registers 539.4 to 711.4 ps at SS (172.0 ps) | `make check-flat` on 1.2, port budgets from the top's own register |
+| Latency | at most 56 cycles | 49 cycles | testbench workload run in the top sign-off run of 1.2 |
+| Throughput | 1.0 crossings a window | 1.0 | testbench workload run in the top sign-off run of 1.2 |
+| Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis of 1.2 |
+| Top's own logic | about 16,000 cells | 19,492 cells | top synthesis of 1.2 |
+| Tile outline | fixed at 7,719.0 to 7,720.0 um2 of die | core 104.922 x 69.930 um, die 107.082 x 72.090 um (7,719.5 um2); 67.1% utilization after routing, the sign-off run's figure (4,895.8 um2 of cells in a 7,337.2 um2 core) | tile sign-off run of 1.2 |
+| Channels between tiles | at most 10 um | 7.83 um | placed top of 1.2, `make check-floorplan` |
+| SLVT share | at most 28% of cells | final layouts: tile 163 of 36,280 cells (0.45%), top's own 111 of 26,464 (0.42%), whole block with eight tiles 1,415 of 316,704 (0.45%); fill, decap and tap cells not counted | `make check-slvt` in the clean run of 1.2 |
+| Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists | `make check-gating`, `make check-shares` on 1.2 (the measure in `runs/clock-gating.rst`) |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.43 mW, top 1.46% at 109.12 mW | tile and top sign-off runs of 1.2 |
+| Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on 1.2 |
+| Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` on 1.2 |
+| Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on 1.2 (`runs/wells.rst`) |
+| Spare cells | about 1% of each level's cells; every logic cell within 20 um (tile) and 40 um (top) of each spare type | tile 408 (1.12%), farthest 19.0 um; top 255 (0.96%), farthest 36.3 um; inputs tied, outputs open, none on a clock or chain, none moved since placement | `make check-spares` on 1.2 (`runs/spare-cells.rst`) |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 30 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs of 1.2; survivors in the design review |
 
 ## Using the repository
 
@@ -162,7 +195,7 @@ under it is generated.
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, the project's own checks, `make check-spares` among them, and the hand-off views (outside CI). Every stage runs on 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded figures. The clean clones' runs are recorded in `runs/make-signoff.rst` |
 
 `.ci/run` installs what it needs and calls `make -j3 test`. From a clean
-clone with an empty HOME its recent runs took 515 to 677 s, and 743 to 989 s
+clone with an empty HOME its recent runs took 515 to 677 s, and 743 to 1,190 s
 while flow runs shared the cores (`runs/ci.rst`).
 
 ## Contents
