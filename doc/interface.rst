@@ -73,7 +73,8 @@ processing orbit*.
 ``cand_orbit`` marks the first cycle of crossing 0 of an orbit. Like
 ``cand_valid``, it is ignored without a flag before cycle R+258. From then on
 it is accepted in ``WAIT``, in any cycle of a configuration window and in the
-first cycle after one. An accepted marker
+first cycle after one. A marker in phase 0 of a window that would be a
+configuration window is accepted. An accepted marker
 makes its own cycle phase 0 of the window with ``bx`` 0. Elsewhere the marker
 is ignored and sets ``ORBIT``.
 
@@ -259,7 +260,7 @@ Table.Adr  Register          Data bits  Reset value      Meaning
 2.6        ``charge_rule``   1:0        2'b11            bit 1 requires both charges measured,
                                                          bit 0 requires opposite charges
 3.0        ``gap_start``     11:0       3444             ``bx`` of the first window of the gap
-3.1        ``orbit_length``  11:0       3564             windows in an orbit
+3.1        ``orbit_length``  11:0       3564             windows in an orbit, 0 acts as 1
 =========  ================  =========  ===============  ==========================================
 
 The cuts are applied as the specification gives them (*Pair evaluation*). Every
@@ -419,14 +420,22 @@ Other cases
        cycle c+4 or later uses the new value. A decision in cycles c+1 to c+3
        may use either value, so leave three cycles between the last word of
        such a packet and the next window start, also one that a marker makes.
+       A ``gap_start`` write that puts the next window outside the gap ends
+       the configuration period at that window, and the rest of its packet is
+       abandoned. Send such a packet whole within one window, its last word at
+       least four cycles before the window ends, or write ``orbit_length``
+       first. With ``gap_start`` at or above ``orbit_length`` no window is a
+       configuration window, so only a reset restores configuration.
    * - ``cand_orbit`` and a valid word in the same cycle
      - The marker is taken first, and the word belongs to phase 0 of the new
        orbit's window 0. When the marker starts the configuration orbit, the
        word is dropped and sets ``CAND``, unless ``gap_start`` is 0 and the
-       window is a configuration window. When it starts a processing orbit,
-       the word is word 0 of crossing 0 and the window is ACTIVE. The configuration
-       period ends before the marker's cycle, so a packet still open is
-       abandoned and sets ``CFG``.
+       window is a configuration window. For a marker that starts a
+       processing orbit, with ``gap_start`` above 0 the word is word 0 of
+       crossing 0, the window is ACTIVE, and the configuration period ends
+       before the marker's cycle, so a packet still open is abandoned and sets
+       ``CFG``. With ``gap_start`` 0 the new window is a configuration window
+       too, so the word is a configuration word and the period goes on.
    * - Two packets back to back
      - The header of the second packet may follow the last data word of the
        first in the next cycle. Writes take effect in port order, so the later

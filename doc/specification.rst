@@ -196,10 +196,10 @@ State         Behaviour
               port is ignored. After it, valid words are dropped and set
               ``CAND``, and the first ``cand_orbit`` starts the
               configuration orbit. No ring entry is written but the clear.
-``CONFIG``    The configuration orbit. No crossing is processed. Its windows
-              with ``bx >= gap_start`` are configuration windows, and the
-              others are HELD. The next accepted ``cand_orbit`` starts the
-              first processing orbit.
+``CONFIG``    The configuration orbit. No crossing is processed. Every
+              window of the configuration orbit is HELD, and those with
+              ``bx >= gap_start`` are also configuration windows. The next
+              accepted ``cand_orbit`` starts the first processing orbit.
 ``RUN``       Processing orbits.
 ============  =================================================================
 
@@ -226,10 +226,10 @@ HELD        otherwise
 
 A crossing is owed from its ACTIVE window until its result leaves the sorter.
 The pipeline enable is high for ACTIVE and DRAIN windows and low for HELD
-ones. Windows of the configuration orbit are HELD unless they are
-configuration windows. So the pipeline is held
-through at most one window, and the following DRAIN window pushes the owed
-crossing out. A DRAIN window carries no crossing of its own.
+ones. So the pipeline is held through at most one window, and the following
+DRAIN window pushes the owed crossing out. A DRAIN window carries no crossing
+of its own. Every window of the configuration orbit is HELD, and those with
+``bx >= gap_start`` are also configuration windows.
 
 In an ACTIVE window, word k (k = 0 to 7) is on ``cand_data`` in phase k, and
 its two lines are valid when ``cand_valid`` is high in that phase. A valid word
@@ -242,9 +242,11 @@ Gap and configuration windows
 Windows with ``bx >= gap_start`` form the orbit gap, in the configuration orbit
 as in a processing orbit. A window of the gap whose start finds no crossing
 owed is a configuration window, and no other window is one. Consecutive
-configuration windows form one configuration period. A ``cand_orbit`` is
+configuration windows form one configuration period, also across the end of
+an orbit, whether a marker or the count ends it. A ``cand_orbit`` is
 accepted in ``WAIT``, in any cycle of a configuration window and in the first
-cycle after one. It is ignored elsewhere, where it sets
+cycle after one. A marker in phase 0 of a window that would be a
+configuration window is accepted. It is ignored elsewhere, where it sets
 ``ORBIT``. With ``gap_start >= orbit_length`` an orbit has no gap and every
 orbit ends by count.
 
@@ -313,7 +315,7 @@ Table.Adr  Register          Bits  Reset value   Use
 2.5        ``qual_min_hi``   32    32'h44444444  ``qual_min`` for ``etareg`` 8 to 15
 2.6        ``charge_rule``   2     2'b11         bit 1 charges measured, bit 0 opposite
 3.0        ``gap_start``     12    3444          first crossing of the gap
-3.1        ``orbit_length``  12    3564          crossings in an orbit
+3.1        ``orbit_length``  12    3564          crossings in an orbit, 0 acts as 1
 =========  ================  ====  ============  ======================
 
 A data word's unused high bits are ignored. A write whose word is on
