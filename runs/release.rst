@@ -133,3 +133,25 @@ The top's lines::
 The top is therefore not signed off, for the same reason as in releases 1.0
 and 1.1 (``runs/wells.rst``). The SLVT share is not a check of the sign-off
 command, and ``make check-slvt`` measured it in the same build.
+
+Release 1.3
+-----------
+
+``signoff run --release`` was run again on 2026-12-23, from 19:39 UTC, on
+the same build as release 1.2's, from the project's own checkout at
+``42515af`` (the documents of release 1.3), each level into a folder of its
+own (``build/signoff/release13_tile`` and ``build/signoff/release13_top``).
+
+=========  ==========================================  ===================================
+Level      Verdict                                     Open or failed
+=========  ==========================================  ===================================
+dvs_tile   SIGNOFF PASS, 28 checks (lock and record    none
+           included, 18 of 18 figures as recorded),
+           15 min
+dvs_top    SIGNOFF FAIL, 29 checks pass (lock,         lvs: the wells item, the same
+           record and levels included, 18 of 18        1,040 pieces (lvs 534 s)
+           figures as recorded), 19 min
+=========  ==========================================  ===================================
+
+The verdicts and figures are release 1.2's, as expected of a change to the
+documents alone.

@@ -308,5 +308,7 @@ and a clean clone of ``0a17819`` (lvs 547 s), the item listed the same
 1,040 pieces, the first at (429.381, 129.06) um, with the same hint and the
 six other lvs items passing. ``make check-wells`` passed in both runs.
 ``signoff run --release`` on the clean clone's build (``release.rst``,
-*Release 1.2*; lvs 522 s) listed the same pieces again. These are the
-twenty-second to twenty-fourth retries.
+*Release 1.2*; lvs 522 s) listed the same pieces again, and so did a second
+release run on the same build from the checkout of release 1.3
+(``release.rst``, *Release 1.3*; lvs 534 s). These are the twenty-second to
+twenty-fifth retries.

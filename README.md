@@ -8,19 +8,25 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, releases 1.1 and 1.2](runs/img/dvs_top_routed_1_1.png)
+![Routed top, releases 1.1 to 1.3](runs/img/dvs_top_routed_1_1.png)
 
-Release 1.2 is the current release. It holds the SLVT share of both final
-layouts, and of the whole block, to the specification's 28% cap (`make
-check-slvt`). It builds its layouts with the flow of release 1.1, spare
-cells included (the specification, *Spare cells*; `runs/spare-cells.rst`),
-to the same recorded figures. The tile
-is signed off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup
-+13.6 ps at SS, hold +4.4 ps at FF). The top is **not signed off**. Its
-whole run ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps
-at SS, hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against
-44.55, IR 1.46%). That item is a fault of the sign-off command, which counts
-only the top database's taps and not those inside the tiles' layouts. The
+Release 1.3 is the current release. It corrects and completes the
+specification and the interface description in six places where a reader
+could not tell what the block does, with no change to the block. Its flow
+and figures are those of release 1.2, which holds the SLVT share of both
+final layouts, and of the whole block, to the specification's 28% cap
+(`make check-slvt`). Release 1.2 builds its layouts with the flow of
+release 1.1, spare cells included (the specification, *Spare cells*;
+`runs/spare-cells.rst`), to the same recorded figures. The tile is signed
+off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup +13.6 ps
+at SS, hold +4.4 ps at FF). The top is **not signed off**. Its whole run
+ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps at SS,
+hold +8.5 ps at SS and +8.7 ps at FF, port skew 29.0 ps against 44.55, IR
+1.46%). The SRAMs have a typical Liberty view only, so the slack of SRAM
+paths at SS and FF, the power and the drop are estimates (the integration
+notes, *Known limits*). The open item is a fault of the sign-off command,
+which counts only the top database's taps and not those inside the tiles'
+layouts. The
 project's own `make check-wells` stands in for it, and `runs/wells.rst`
 shows what rules out a cause in the project. Flat timing of the whole
 hierarchy (`make check-flat`) passes in every mode and corner: setup
@@ -36,6 +42,34 @@ SRAMs' write enables off in scan shift and tied the operand line's unread
 index field (the design review, *Review of the second pass*).
 
 ## Releases
+
+### Release 1.3
+
+Release 1.3 is commit `42515af`, a change of documents alone. The
+specification (*States*, *Windows in a processing orbit*, *Gap and
+configuration windows* and the register table of *Configuration*) and the
+interface description (*Candidate bus*, *Registers* and *Other cases*) now
+say that a
+configuration period goes on across the end of an orbit when `gap_start` is
+0, a marker in the same cycle as a valid word included; that a `gap_start`
+write which puts the next window outside the gap abandons the rest of its
+packet, and how to send such a packet; that a marker in phase 0 of a window
+that would be a configuration window is accepted; that an `orbit_length` of
+0 acts as 1; and that every window of the configuration orbit is HELD, its
+windows of the gap also being configuration windows. The block and its
+testbench are unchanged, and the commit after it marks the figures of this
+README that rest on the SRAMs' typical-only view as estimates. Between
+`0a17819` and `42515af` only documents, run records and the wording of the
+pending list's wells row changed, so release 1.2's clean run is this
+release's build.
+
+`signoff run --release` on release 1.2's build, from the project's checkout
+at `42515af`, gives release 1.2's verdicts: SIGNOFF PASS at the tile (28
+checks) and SIGNOFF FAIL at the top on the wells item alone, with 29 checks
+passing (`runs/release.rst`, *Release 1.3*).
+
+Closed by 1.3: the six places in the documents. Open: the wells row, a
+`tool:` row of the pending list, with `make check-wells` standing in.
 
 ### Release 1.2
 
@@ -143,8 +177,8 @@ Figures name the run that made them; the records are in `runs/`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock period, tile | 891 ps | setup +13.6 ps at SS, hold +4.4 ps at FF, extracted | tile sign-off run of 1.2, SIGNOFF PASS |
-| Clock period, top | 891 ps | setup +22.9 ps at SS, hold +8.5 ps at SS (+9.5 at TT, +8.7 at FF), every mode and corner; port skew 29.0 ps (limit 44.55) | top sign-off run of 1.2, SIGNOFF OPEN on the wells row alone |
-| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's own); clock at the top's registers 539.4 to 711.4 ps at SS (172.0 ps) | `make check-flat` on 1.2, port budgets from the top's own register |
+| Clock period, top | 891 ps | setup +22.9 ps at SS, hold +8.5 ps at SS (+9.5 at TT, +8.7 at FF), every mode and corner; port skew 29.0 ps (limit 44.55); the slack of SRAM paths at SS and FF is an estimate, since the SRAMs have a typical view only | top sign-off run of 1.2, SIGNOFF OPEN on the wells row alone |
+| Flat timing, whole hierarchy | no violation | met in both modes at SS and FF: setup +13.6 ps at SS (the tile's own worst path), hold +8.5 ps at SS (the top's own) and +4.4 ps at FF (the tile's own); clock at the top's registers 539.4 to 711.4 ps at SS (172.0 ps); the slack of SRAM paths at SS and FF is an estimate, since the SRAMs have a typical view only | `make check-flat` on 1.2, port budgets from the top's own register |
 | Latency | at most 56 cycles | 49 cycles | testbench workload run in the top sign-off run of 1.2 |
 | Throughput | 1.0 crossings a window | 1.0 | testbench workload run in the top sign-off run of 1.2 |
 | Tile size | 26,000 cells planned, corrected to 35,000 | 33,941 cells at QW 12 | tile synthesis of 1.2 |
@@ -153,7 +187,7 @@ Figures name the run that made them; the records are in `runs/`.
 | Channels between tiles | at most 10 um | 7.83 um | placed top of 1.2, `make check-floorplan` |
 | SLVT share | at most 28% of cells | final layouts: tile 163 of 36,280 cells (0.45%), top's own 111 of 26,464 (0.42%), whole block with eight tiles 1,415 of 316,704 (0.45%); fill, decap and tap cells not counted | `make check-slvt` in the clean run of 1.2 |
 | Clock gating | at least 85% of flops see no clock edge while the global enable is low | 91.1% (31,759 of 34,857) over the workload's 502 enable-low cycles; 94.3% behind global-enable gates in the netlists | `make check-gating`, `make check-shares` on 1.2 (the measure in `runs/clock-gating.rst`) |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.43 mW, top 1.46% at 109.12 mW | tile and top sign-off runs of 1.2 |
+| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | tile 0.09% at 8.43 mW, top 1.46% at 109.12 mW; the top's power and drop are estimates, since each SRAM is taken as 2.0 mW | tile and top sign-off runs of 1.2 |
 | Scan shift | every chain | 36 of 36 chains on the final netlists, the five SRAMs unchanged after the shift | `make check-scan` on 1.2 |
 | Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` on 1.2 |
 | Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on 1.2 (`runs/wells.rst`) |
