@@ -69,7 +69,11 @@ checks) and SIGNOFF FAIL at the top on the wells item alone, with 29 checks
 passing (`runs/release.rst`, *Release 1.3*).
 
 Closed by 1.3: the six places in the documents. Open: the wells row, a
-`tool:` row of the pending list, with `make check-wells` standing in.
+`tool:` row of the pending list, with `make check-wells` standing in. One
+new sentence in the interface description (*Other cases*, the write to
+`gap_start` or `orbit_length`) holds only with the register table's "0 acts
+as 1" applied: with both registers 0, window 0 is in the gap and is a
+configuration window, although `gap_start` is not below `orbit_length`.
 
 ### Release 1.2
 
