@@ -2053,6 +2053,17 @@ module dvs_tb;
           second = make_candidate(entry_b % 256, entry_b / 256, random_range(-16 * 8, 16 * 8), random_range(0, 1023),
                                   !charge, 1'b1, random_range(1, 15));
         end
+        6: begin
+          // Slow lines meeting near the origin, so that one step of point_limit moves
+          // the pointing limit by a few units at most
+          radius = random_real(20.0, 110.0);
+          phi_a = random_range(0, 255);
+          angle = 2.0 * PI * real'(phi_a) / 256.0;
+          first = track_through(radius * $cos(angle), radius * $sin(angle), phi_a + random_range(2, 16),
+                                random_range(0, 40), charge, random_range(1, 15));
+          second = track_through(radius * $cos(angle), radius * $sin(angle), phi_a - random_range(2, 16),
+                                 random_range(0, 40), !charge, random_range(1, 15));
+        end
         default: begin
           if (shape == 3) begin
             if (near_px.size() < 2)
@@ -2096,6 +2107,8 @@ module dvs_tb;
     localparam int EDGE_NEAR_PY = 7;
     localparam int EDGE_LIMIT_TIE = 8;
     localparam int EDGE_WIDE_FULL = 9;
+    localparam int EDGE_LIMIT_STEP_LOW = 10;
+    localparam int EDGE_LIMIT_STEP_HIGH = 11;
 
     function string edge_name(int category);
       case (category)
@@ -2109,6 +2122,8 @@ module dvs_tb;
         EDGE_NEAR_PY: return "py products of both lines near a rounding step";
         EDGE_WIDE_FULL: return $sformatf("|det| over 2^18, quotient of %0d or more, %s", QUOTIENT_HIGH,
                                          "remainder after four quotient bits over 2^18");
+        EDGE_LIMIT_STEP_LOW: return "|cross| one over the limit at point_limit one below, fraction under 1/2";
+        EDGE_LIMIT_STEP_HIGH: return "|cross| one over the limit at point_limit one below, fraction 1/2 or over";
         default: return "|cross| exactly at the pointing limit, point_limit over 255";
       endcase
     endfunction
@@ -2121,6 +2136,8 @@ module dvs_tb;
       tile_cfg_t cfg;
       pair_detail_t d;
       longint remainder;
+      longint below;
+      longint fraction;
       int shape;
       int field;
       bit good;
@@ -2134,6 +2151,7 @@ module dvs_tb;
           EDGE_WIDE_LONG: shape = 2;
           EDGE_NEAR_PX: shape = 3;
           EDGE_NEAR_PY: shape = 4;
+          EDGE_LIMIT_STEP_LOW, EDGE_LIMIT_STEP_HIGH: shape = 6;
           default: shape = 0;
         endcase
         if (!edge_pair(shape, first, second))
@@ -2152,6 +2170,14 @@ module dvs_tb;
           EDGE_WIDE: good = abs64(d.det) >= (64'd1 << 20);
           EDGE_LIMIT_TIE: good = (pointing_limit(d.dot_value, longint'(cfg.point_limit)) == abs64(d.cross_value)) &&
                                  (cfg.point_limit >= 12'd256);
+          // The failing cut "point_limit one below" then leaves |cross| one above the
+          // limit, so a limit that rounds one or more too high passes the pair
+          EDGE_LIMIT_STEP_LOW, EDGE_LIMIT_STEP_HIGH: begin
+            below = longint'(cfg.point_limit) - 1;
+            fraction = (below * d.dot_value) % 4096;
+            good = (below >= 1) && (pointing_limit(d.dot_value, below) == abs64(d.cross_value) - 1) &&
+                   ((category == EDGE_LIMIT_STEP_LOW) ? ((fraction > 0) && (fraction < 2048)) : (fraction >= 2048));
+          end
           default: good = 1'b1;
         endcase
         if (!good)
@@ -2168,7 +2194,7 @@ module dvs_tb;
                 good = 1'b0;
             end
           end
-          EDGE_RANDOM, EDGE_LIMIT_TIE: ;
+          EDGE_RANDOM, EDGE_LIMIT_TIE, EDGE_LIMIT_STEP_LOW, EDGE_LIMIT_STEP_HIGH: ;
           default: begin
             if (pair_evaluate(line_i, 1'b1, line_j, 1'b1, cfg, VARIANT_QUOTIENT_UP).verdict == PAIR_PASS)
               good = 1'b0;
@@ -3932,7 +3958,8 @@ module dvs_tb;
       $display("[%0d] %s: %0d px and %0d py table pairs end within 128 of a rounding step", cycle, test_name,
                near_px.size(), near_py.size());
       plan = '{EDGE_SMALL_DET, EDGE_BELOW_INTEGER, EDGE_BELOW_INTEGER, EDGE_EXACT_QUOTIENT, EDGE_WIDE_LONG,
-               EDGE_WIDE_LONG, EDGE_WIDE, EDGE_NEAR_PY, EDGE_NEAR_PX, EDGE_LIMIT_TIE, EDGE_LIMIT_TIE, EDGE_RANDOM};
+               EDGE_WIDE_LONG, EDGE_WIDE, EDGE_NEAR_PY, EDGE_NEAR_PX, EDGE_LIMIT_TIE, EDGE_LIMIT_TIE, EDGE_RANDOM,
+               EDGE_LIMIT_STEP_LOW, EDGE_LIMIT_STEP_HIGH};
       foreach (plan[k]) begin
         if (edge_search(plan[k], found)) begin
           cases.push_back(found);
