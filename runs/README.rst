@@ -110,4 +110,5 @@ tile, 1.1, spare ECO trial  droute       \-          \-     \-          \-      
 tile, 1.2, clean run        final        +13.6       0      +4.4 fast   \-         0           4,896       make-signoff
 top, 1.2, clean run         final        +22.9       0      +8.5 slow   \-         0           3,567       make-signoff
 flat, 1.2, clean run        final        +13.6       0      +4.4 fast   \-         \-          \-          make-signoff
+tile, 1.4, clean run        final        +13.6       0      +4.4 fast   \-         0           4,896       make-signoff
 ==========================  ===========  ==========  =====  ==========  =========  ==========  ==========  ==========================

@@ -207,3 +207,16 @@ signoff`` builds shared the cores. It passed in 1,190 s (``make -j3 test``;
 lock N/A in the clone), with the case scripts of ``tests/cases`` giving
 their expected verdicts. ``make check-slvt`` is not part of the test
 command, since it needs the final databases.
+
+Release 1.4
+-----------
+
+``.ci/run`` was run from a fresh clone of ``0ac1837`` (the two new edge
+cases of the testbench and their run record) outside the working tree, with
+an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, from
+15:26:51 UTC on 2026-12-24, while the release's ``make -j3 signoff`` ran its
+tile synthesis and placement beside it. It passed in 1,217 s (``make -j3
+test``; lock N/A in the clone), with the case scripts of ``tests/cases``
+giving their expected verdicts. The mutant checks killed 30 of 30 and 20 of
+20 at the top and 29 of 30 and 19 of 20 in the tile, and the eleven bench
+runs took 38.5 s together at each level (``rtl_simulation_s``).

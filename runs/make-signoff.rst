@@ -575,3 +575,34 @@ This is the first uninterrupted ``make signoff`` from a clean clone of the
 flow that release 1.1 introduced. The final stage's own cell mix (SLVT 0.4%
 of the tile's cells, 0.3% of the top's) counts fill cells too, and is not
 the measure that the check fails on.
+
+Release 1.4
+-----------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` was started at 15:26:44 UTC on
+2026-12-24 in a fresh clone of ``0ac1837`` (the testbench's two new edge
+cases and their run record; the RTL, constraints and flow of release 1.2),
+with an empty build folder of its own outside the working tree, on a new
+machine. A CI run shared the cores for its first 20 minutes, and the tile's
+release run for 28 minutes later on.
+
+This machine's detailed router is slower than the last one's. The tile's
+stages, from synthesis to its views, took 2 h 25 min (15:26 to 17:51), of
+which detailed routing took 1 h 55 min (15:52 to 17:47). The top's
+synthesis started at 17:51 and its detailed routing at 18:31.
+
+- ``signoff run signoff/dvs_tile.toml --record``: **SIGNOFF PASS**, 26
+  checks, setup +13.6 ps at SS, hold +4.4 ps at FF, 8.43 mW, with the
+  bench's eleven runs and the gate-level runs passing on the new testbench
+  and the mutant check killing 29 of 30 and 19 of 20 (survivors 28 and 92,
+  the design review's two). The clone's ``runs/signoff.csv`` is unchanged
+  after it, so its 16 tile figures are the recorded ones.
+
+::
+
+    SIGNOFF PASS dvs_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's part of the run had not ended when this record was written
+(19:30 UTC, the top in its second detailed-routing pass), so the top's
+sign-off, the project checks and ``make views`` of this run are not part of
+this record.

@@ -155,3 +155,29 @@ dvs_top    SIGNOFF FAIL, 29 checks pass (lock,         lvs: the wells item, the 
 
 The verdicts and figures are release 1.2's, as expected of a change to the
 documents alone.
+
+Release 1.4
+-----------
+
+``signoff run --release`` was run for the tile on 2026-12-24, from 17:57
+UTC, on release 1.4's build (``make-signoff.rst``, *Release 1.4*), from the
+project's own checkout at ``0ac1837``, so the lock check ran, into a folder
+of its own (``build/signoff/release14_tile``).
+
+=========  ==========================================  ===================================
+Level      Verdict                                     Open or failed
+=========  ==========================================  ===================================
+dvs_tile   SIGNOFF PASS, 28 checks (lock and record    none
+           included, 18 of 18 figures as recorded),
+           28 min
+dvs_top    not run when this record was written: the   \-
+           clean run's top had not reached its final
+           stage
+=========  ==========================================  ===================================
+
+::
+
+    PASS  bench        14 of 14 items passed, 253 s
+    PASS  gatesim      22 of 22 items passed, 1486 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dvs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

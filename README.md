@@ -8,16 +8,18 @@ buffer keeps every crossing's result for readout on a Level-1 accept. The
 block runs at 1.122 GHz (891 ps) on ASAP7 as eight identical hardened tiles
 (`dvs_tile`) under a top level (`dvs_top`) with five SRAMs.
 
-![Routed top, releases 1.1 to 1.3](runs/img/dvs_top_routed_1_1.png)
+![Routed top, releases 1.1 to 1.4](runs/img/dvs_top_routed_1_1.png)
 
-Release 1.3 is the current release. It corrects and completes the
-specification and the interface description in six places where a reader
-could not tell what the block does, with no change to the block. Its flow
-and figures are those of release 1.2, which holds the SLVT share of both
-final layouts, and of the whole block, to the specification's 28% cap
-(`make check-slvt`). Release 1.2 builds its layouts with the flow of
-release 1.1, spare cells included (the specification, *Spare cells*;
-`runs/spare-cells.rst`), to the same recorded figures. The tile is signed
+Release 1.4 is the current release. Its testbench has two more edge cases,
+pairs whose `|cross|` lies exactly one over the pointing limit, so that a
+limit stage that rounds high now fails the bench at the top's ports
+(`runs/pointing-limit.rst`). The block and its flow are those of release
+1.2, which holds the SLVT share of both final layouts, and of the whole
+block, to the specification's 28% cap (`make check-slvt`), and a clean run
+of release 1.4 repeats release 1.2's recorded tile figures. Release 1.3
+corrected the specification and the interface description in six places.
+Release 1.2 builds its layouts with the flow of release 1.1, spare cells
+included (the specification, *Spare cells*; `runs/spare-cells.rst`). The tile is signed
 off: its whole `signoff run` ends SIGNOFF PASS at 1.122 GHz (setup +13.6 ps
 at SS, hold +4.4 ps at FF). The top is **not signed off**. Its whole run
 ends SIGNOFF OPEN on the n-well item of LVS alone (setup +22.9 ps at SS,
@@ -42,6 +44,46 @@ SRAMs' write enables off in scan shift and tied the operand line's unread
 index field (the design review, *Review of the second pass*).
 
 ## Releases
+
+### Release 1.4
+
+Release 1.4 is commit `0ac1837`. It changes the testbench alone (commit
+`337cf62`) and adds the change's run record. The edges run's search also
+finds two pairs on the pointing edge whose failing cut "point_limit one
+below" leaves `|cross|` exactly one over the limit, once with the product's
+fraction under one half and once at one half or over, and sends them like
+the run's other edge cases. With the limit stage's rounding constant moved
+from bit 11 of the scaled sum to bit 13, or to bit 12, all eleven runs of
+the earlier testbench passed, and `test=edges` now fails on either
+(`runs/pointing-limit.rst`). The RTL, the constraints and the flow are
+unchanged.
+
+Its clean run is a `make -j3 signoff SIGNOFF_ARGS=--record` in a fresh
+clone of `0ac1837`, started at 15:26 UTC on 2026-12-24 from an empty build
+folder (`runs/make-signoff.rst`, *Release 1.4*). Its tile part has ended:
+the tile's `signoff run` gives SIGNOFF PASS (26 checks) with release 1.2's
+recorded figures, the new edge cases passing in the bench and the gate-level
+runs. The top's part had not ended when these records were written, since
+this machine's detailed router is slower than the last one's, so the top's
+sign-off, the project checks and the views of release 1.4 are not yet
+recorded, and the top's figures below are release 1.2's.
+
+`signoff run --release` on the tile of this build, from the project's
+checkout at `0ac1837`, ends SIGNOFF PASS (28 checks, the lock and the record
+among them; `runs/release.rst`, *Release 1.4*). The top's release run waits
+for the top's final stage. `.ci/run` from a
+fresh clone of `0ac1837` with an empty HOME passed in 1,217 s while the
+flow build shared the cores (`runs/ci.rst`, *Release 1.4*).
+
+Closed by 1.4: the bench now fails on a pointing limit that rounds one or
+two too high. Open: the top's part of the clean run and the top's release
+run, and the wells row, a `tool:` row of the pending list, with `make
+check-wells` standing in. Two weak points are listed. The two new
+cases test the limit's rounding at one product each, with `dot` of 12,875
+and 5,520, so a fault that moves the limit by one only for large products
+is caught only where another case happens to lie within one of its limit.
+The eleven runs took 38.5 s together in that CI run, beside a flow build,
+close to the 40 s that the sign-off command asks of a bench.
 
 ### Release 1.3
 
@@ -196,7 +238,7 @@ Figures name the run that made them; the records are in `runs/`.
 | Outputs known after reset | no unknown | the six functional outputs known from R-5 (the test output `scan_out` is not checked) | `make check-reset` on 1.2 |
 | Well taps | every n-well piece | every piece of both final layouts tapped through the tiles' own layouts; the merged tile matches its own layout | `make check-wells` on 1.2 (`runs/wells.rst`) |
 | Spare cells | about 1% of each level's cells; every logic cell within 20 um (tile) and 40 um (top) of each spare type | tile 408 (1.12%), farthest 19.0 um; top 255 (0.96%), farthest 36.3 um; inputs tied, outputs open, none on a clock or chain, none moved since placement | `make check-spares` on 1.2 (`runs/spare-cells.rst`) |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 30 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 20 of 20 | tile and top sign-off runs of 1.2; survivors in the design review |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; tile 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | tile sign-off run of 1.4, top's function check in the CI run of 1.4; the tile's two survivors in the design review |
 
 ## Using the repository
 
