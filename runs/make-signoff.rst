@@ -602,7 +602,9 @@ synthesis started at 17:51 and its detailed routing at 18:31.
 
     SIGNOFF PASS dvs_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
-The top's part of the run had not ended when this record was written
-(19:30 UTC, the top in its second detailed-routing pass), so the top's
-sign-off, the project checks and ``make views`` of this run are not part of
-this record.
+The top's part of the run had not ended when this record was written.
+Its detailed routing ran from 18:31 to 19:42 UTC, and at 20:27 the top was
+in the first of its two repair stages on the routed database, with the
+second, the VT swaps and the final stage still to come. The top's sign-off,
+the project checks and ``make views`` of this run are therefore not part of
+this record, and the session ended before the run did.
